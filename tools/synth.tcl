@@ -26,8 +26,13 @@ read_lef -library $platform/lef/fakeram_256x128.lef
 # CELLS
 # Registers map to DFFHQNx1-3 only, which swap one for one to SDFHx1-3 after the floorplan.
 # Scan flops, clock gates and latches appear only where the RTL instantiates them.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICGx*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICGx[2-9]* ICGx1_ASAP7_75t_[LS]*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
+
+# CLOCK GATES
+# Every group of eight or more register bits that loads under one enable gets a clock gate
+# instead of its hold multiplexers. The layout flow ties each gate's SE to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
 # REGISTERS
 # Registers keep their RTL names and polarity, so that the sign-off netlist check can pair them.
