@@ -7,6 +7,7 @@ module assoc_table
 ) (
   input  logic                clk,
   input  logic                rst,                 // synchronous, active high
+  input  logic                scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  cfg_t                cfg,                 // pending_timeout, idle_timeout used
   /* verilator lint_on UNUSEDSIGNAL */
@@ -418,6 +419,7 @@ module assoc_table
     .BANK_BITS (BANK_BITS)
   ) u_commit (
     .clk              (clk),
+    .scan_en          (scan_en),
     .rst              (reset_q),
     .alloc_valid      (alloc_valid),
     .alloc_ready      (alloc_ready),

@@ -10,6 +10,7 @@ module commit_unit
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
 
   // ALLOCATE
   input  logic                     alloc_valid,
@@ -153,13 +154,13 @@ module commit_unit
   } stage_t;
 
   logic [PORTS-1:0]         full_q;
-  logic [ID_BITS-1:0]       id_q [OP_TOUCH];     // touch has no id
-  logic [31:0]              tag_q [PORTS];
+  logic [ID_BITS-1:0]       buffer_id [OP_TOUCH];  // touch has no id
+  logic [31:0]              buffer_tag [PORTS];
   logic [31:0]              alloc_client_q;
   logic [31:0]              echo_server_q;
   logic [31:0]              echo_itsn_q;
   request_t                 buffer [PORTS];
-  place_t                   place_q [PORTS];
+  place_t                   buffer_place [PORTS];
   logic                     scrub_full_q;
   logic [10:0]              scrub_index_q;
   place_t                   scrub_place_q;
@@ -235,12 +236,12 @@ module commit_unit
   assign rel_ready = !full_q[OP_REL] && !rst;
   assign touch_ready = !full_q[OP_TOUCH] && !rst;
 
-  assign buffer[OP_ALLOC] = '{id: id_q[OP_ALLOC], tag: tag_q[OP_ALLOC], arg0: alloc_client_q, arg1: '0};
-  assign buffer[OP_ECHO] = '{id: id_q[OP_ECHO], tag: tag_q[OP_ECHO], arg0: echo_server_q, arg1: echo_itsn_q};
-  assign buffer[OP_OPEN] = '{id: id_q[OP_OPEN], tag: tag_q[OP_OPEN], arg0: '0, arg1: '0};
-  assign buffer[OP_FREE] = '{id: id_q[OP_FREE], tag: tag_q[OP_FREE], arg0: '0, arg1: '0};
-  assign buffer[OP_REL] = '{id: id_q[OP_REL], tag: tag_q[OP_REL], arg0: '0, arg1: '0};
-  assign buffer[OP_TOUCH] = '{id: '0, tag: tag_q[OP_TOUCH], arg0: '0, arg1: '0};
+  assign buffer[OP_ALLOC] = '{id: buffer_id[OP_ALLOC], tag: buffer_tag[OP_ALLOC], arg0: alloc_client_q, arg1: '0};
+  assign buffer[OP_ECHO] = '{id: buffer_id[OP_ECHO], tag: buffer_tag[OP_ECHO], arg0: echo_server_q, arg1: echo_itsn_q};
+  assign buffer[OP_OPEN] = '{id: buffer_id[OP_OPEN], tag: buffer_tag[OP_OPEN], arg0: '0, arg1: '0};
+  assign buffer[OP_FREE] = '{id: buffer_id[OP_FREE], tag: buffer_tag[OP_FREE], arg0: '0, arg1: '0};
+  assign buffer[OP_REL] = '{id: buffer_id[OP_REL], tag: buffer_tag[OP_REL], arg0: '0, arg1: '0};
+  assign buffer[OP_TOUCH] = '{id: '0, tag: buffer_tag[OP_TOUCH], arg0: '0, arg1: '0};
 
   assign pending = {sweep_valid, scrub_full_q, full_q | port_valid};
 
@@ -263,7 +264,7 @@ module commit_unit
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int s = 0; s < PORTS; s++) begin
         port_bank_free[s] = port_bank_free[s] | (bank_free[b] && port_place[s].bank == BANK_BITS'(b));
-        buffer_bank_free[s] = buffer_bank_free[s] | (bank_free[b] && place_q[s].bank == BANK_BITS'(b));
+        buffer_bank_free[s] = buffer_bank_free[s] | (bank_free[b] && buffer_place[s].bank == BANK_BITS'(b));
       end
       scrub_bank_free = scrub_bank_free | (bank_free[b] && scrub_place_q.bank == BANK_BITS'(b));
       sweep_bank_free = sweep_bank_free | (bank_free[b] && sweep_bank == BANK_BITS'(b));
@@ -295,7 +296,7 @@ module commit_unit
     selected_bank_free = 1'b0;
     for (int s = 0; s < PORTS; s++) begin
       selected = selected | ((full_q[s] ? buffer[s] : port_request[s]) & {$bits(request_t){grant == 3'(s)}});
-      selected_place = selected_place | ((full_q[s] ? place_q[s] : port_place[s]) & {$bits(place_t){grant == 3'(s)}});
+      selected_place = selected_place | ((full_q[s] ? buffer_place[s] : port_place[s]) & {$bits(place_t){grant == 3'(s)}});
       selected_bank_free = selected_bank_free | ((full_q[s] ? buffer_bank_free[s] : port_bank_free[s]) && grant == 3'(s));
     end
     if (grant == OP_SCRUB) begin
@@ -359,25 +360,47 @@ module commit_unit
     end
   end
 
+  // PORT BUFFERS
+  // Each port's buffer loads while the port is empty, on a clock gated by that. Synthesis
+  // finds no enable in these holds, so the gates are placed here.
+  logic [PORTS-1:0] port_clk;
+
+  for (genvar s = 0; s < PORTS; s++) begin : g_port
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!full_q[s]),
+      .test_enable (scan_en),
+      .gated_clk   (port_clk[s])
+    );
+
+    logic [31:0] tag_q;
+    place_t      place_q;
+
+    always_ff @(posedge port_clk[s]) begin
+      tag_q <= port_request[s].tag;
+      place_q <= port_place[s];
+    end
+
+    assign buffer_tag[s] = tag_q;
+    assign buffer_place[s] = place_q;
+
+    if (s < OP_TOUCH) begin : g_id
+      logic [ID_BITS-1:0] id_q;
+
+      always_ff @(posedge port_clk[s]) id_q <= port_request[s].id;
+
+      assign buffer_id[s] = id_q;
+    end
+  end
+
+  always_ff @(posedge port_clk[OP_ALLOC]) alloc_client_q <= alloc_client_tag;
+
+  always_ff @(posedge port_clk[OP_ECHO]) begin
+    echo_server_q <= echo_server_tag;
+    echo_itsn_q <= echo_itsn;
+  end
+
   always_ff @(posedge clk) begin
-    for (int s = 0; s < PORTS; s++) begin
-      if (!full_q[s]) begin
-        tag_q[s] <= port_request[s].tag;
-        place_q[s] <= port_place[s];
-      end
-    end
-    for (int s = 0; s < OP_TOUCH; s++) begin
-      if (!full_q[s]) begin
-        id_q[s] <= port_request[s].id;
-      end
-    end
-    if (!full_q[OP_ALLOC]) begin
-      alloc_client_q <= alloc_client_tag;
-    end
-    if (!full_q[OP_ECHO]) begin
-      echo_server_q <= echo_server_tag;
-      echo_itsn_q <= echo_itsn;
-    end
     if (!scrub_full_q) begin
       scrub_index_q <= scrub_index;
       scrub_place_q <= '{bank: scrub_bank, row: scrub_row};

@@ -306,6 +306,7 @@ module kuskokwim_scp
   ) u_assoc (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .cfg              (cfg),
     .tick             (tick),
     .lk_valid         (lk_valid),

@@ -10,6 +10,7 @@ module assoc_table_tb #(
   // DUT PORTS
   logic        clk = 1'b0;
   logic        rst = 1'b1;
+  logic        scan_en = 1'b0;
   cfg_t        cfg;
   logic        tick = 1'b0;
   logic        lk_valid = 1'b0;

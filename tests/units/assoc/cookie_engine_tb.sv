@@ -123,6 +123,7 @@ module cookie_engine_tb #(
   ) u_table (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (1'b0),
     .cfg              (cfg),
     .tick             (tick),
     .lk_valid         (1'b0),

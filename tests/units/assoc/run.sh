@@ -9,9 +9,10 @@ mkdir -p "$out"
 cd "$root"
 common="$rtl/kscp_pkg.sv $rtl/secded_enc.sv $rtl/secded_dec.sv $rtl/assoc_bank.sv
   $rtl/inflight_list.sv $rtl/free_map.sv $rtl/record_sweep.sv $rtl/commit_unit.sv
-  $rtl/assoc_table.sv $rtl/sram_128x64.sv tests/units/assoc/fakeram7_128x64.sv"
+  $rtl/assoc_table.sv $rtl/sram_128x64.sv tests/units/assoc/fakeram7_128x64.sv
+  $rtl/clock_gate.sv tests/units/assoc/ICGx1_ASAP7_75t_R.sv"
 cookie="$rtl/verify_queue.sv $rtl/init_ack_builder.sv $rtl/init_builder.sv $rtl/reply_builder.sv
-  $rtl/cookie_engine.sv $rtl/clock_gate.sv $sign tests/units/assoc/ICGx1_ASAP7_75t_R.sv"
+  $rtl/cookie_engine.sv $sign"
 flags="--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style"
 status=0
 for banks in ${BANKS:-6 8}; do
