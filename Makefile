@@ -60,7 +60,7 @@ signoff: signoff-a signoff-b checks
 checks:
 	$(MAKE) check-xprop
 	for revision in a b; do \
-		$(MAKE) check-scan check-slvt check-util check-clocks REVISION=$$revision || exit 1; \
+		$(MAKE) check-scan check-slvt check-util check-clocks check-gating REVISION=$$revision || exit 1; \
 	done
 	$(MAKE) check-pins
 

@@ -24,8 +24,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export FUNC_SDC = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/setrc.tcl
 
-# Scan flops are swapped in by script, and repair may size them.
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+# Scan flops are swapped in by script, and repair may size them and the clock gates.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 
 # FLOORPLAN
 # The core is 1.5:1 and sized for 52% (A) and 56% (B) over the area less the macros,
@@ -34,9 +34,9 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASRHQN* 
 # the pin script holds for both. Heights are multiples of 2.16 um, which keeps the
 # rows and the macros' M4 pins on their grids.
 CORE_MARGIN_UM = 2.16
-CORE_WIDTH_UM = 262.602
-CORE_HEIGHT_UM_a = 174.96
-CORE_HEIGHT_UM_b = 166.32
+CORE_WIDTH_UM = 254.718
+CORE_HEIGHT_UM_a = 168.48
+CORE_HEIGHT_UM_b = 159.84
 CORE_HEIGHT_UM = $(CORE_HEIGHT_UM_$(REVISION))
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH_UM) + 2 * $(CORE_MARGIN_UM)" | bc) $(shell echo "$(CORE_HEIGHT_UM) + 2 * $(CORE_MARGIN_UM)" | bc)
 export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) $(shell echo "$(CORE_WIDTH_UM) + $(CORE_MARGIN_UM)" | bc) $(shell echo "$(CORE_HEIGHT_UM) + $(CORE_MARGIN_UM)" | bc)
@@ -58,6 +58,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_pre.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/resize_post.tcl
 
 # Repair keeps a fifth of the slew and load limits in hand. Without it, 74 pins of B that
 # repair had passed came out up to 45% over the slew limit once extracted at SS.

@@ -47,9 +47,12 @@ global_route -start_incremental
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
 }
+# Design repair lifts the case analysis of scan_en, so that it sees the scan-enable tree.
 if {[info exists ::env(ECO_DESIGN)] && $::env(ECO_DESIGN)} {
+  unset_case_analysis [get_ports scan_en]
   report_check_types -max_slew -max_capacitance -violators
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  set_case_analysis 0 [get_ports scan_en]
 }
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)} {
   repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -98,6 +101,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 report_check_types -max_slew -max_capacitance -violators
+if {[info exists ::env(SCAN_EN_REPORT)]} { source [file join [file dirname [info script]] scan_en_report.tcl] }
 write_db $::env(RESULTS_DIR)/$to.odb
 write_def $::env(RESULTS_DIR)/$to.def
 write_verilog $::env(RESULTS_DIR)/$to.v

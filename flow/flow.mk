@@ -28,10 +28,10 @@ final: $(FLOW_BUILD)/final.def
 # Files whose content each stage reads, and the sections of the flow settings it takes.
 STAGE_FILES_synth = $(FLOW_SOURCES) constraints/func.sdc tools/synth.tcl
 STAGE_FILES_floorplan = $(FLOW_BUILD)/synth.v constraints/func.sdc flow/setrc.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-STAGE_FILES_place = flow/scan_stitch.tcl flow/dont_use.tcl
+STAGE_FILES_place = flow/scan_stitch.tcl flow/dont_use.tcl flow/resize_pre.tcl flow/resize_post.tcl
 STAGE_FILES_cts = flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_EDITS = $(wildcard eco/route_$(REVISION).tcl)
-STAGE_FILES_route = flow/eco.tcl $(ROUTE_EDITS)
+STAGE_FILES_route = flow/eco.tcl flow/scan_en_report.tcl $(ROUTE_EDITS)
 STAGE_FILES_final =
 STAGE_PARTS_synth =
 STAGE_PARTS_floorplan = DESIGN FLOORPLAN
@@ -93,10 +93,12 @@ $(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.sum | $(FLOW_BUILD)/place.def
 
 # Routing ends with an ECO round on the routed database that repairs slew and load,
 # since the repairs before it judged them by estimates (see flow/config.mk), and
-# applies the revision's edits in eco/route_REVISION.tcl if there are any.
+# applies the revision's edits in eco/route_REVISION.tcl if there are any. Its report of
+# the scan-enable tree (build/REVISION/scan_en.rpt) ends the stage if a pin is over
+# the slew limit.
 $(FLOW_BUILD)/route.odb: $(STAMPS)/route.sum | $(FLOW_BUILD)/cts.odb
 	$(call run_layout,do-route)
-	$(call run_layout,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco ECO_FROM=5_route ECO_TO=5_4_route_eco ECO_DESIGN=1 $(if $(ROUTE_EDITS),ECO_EDITS=$(abspath $(ROUTE_EDITS))))
+	$(call run_layout,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco ECO_FROM=5_route ECO_TO=5_4_route_eco ECO_DESIGN=1 SCAN_EN_REPORT=$(abspath $(FLOW_BUILD))/scan_en.rpt $(if $(ROUTE_EDITS),ECO_EDITS=$(abspath $(ROUTE_EDITS))))
 	cp $(FLOW_RESULTS)/5_4_route_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_route_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@

@@ -20,6 +20,20 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# CLOCK GATES
+# Synthesis ties the test enable of the gates it adds low. Each joins scan_en, so that
+# shift mode opens every gate.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm SE]
+  if {[$pin getNet] eq $scan_en} continue
+  $pin disconnect
+  $pin connect $scan_en
+  incr opened
+}
+puts "Clock gates opened by scan_en: $opened"
+
 # A register of any other kind could not join a chain.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

@@ -8,7 +8,7 @@ FLOW_BUILD ?= build/$(REVISION)
 CHECK_RESULTS ?= $(FLOW_BUILD)/orfs/results/asap7/kuskokwim_scp_$(REVISION)/base
 CHECK_WORK ?= build/checks/$(REVISION)
 
-.PHONY: check-scan check-xprop check-slvt check-util check-clocks check-pins check-bad-inputs
+.PHONY: check-scan check-xprop check-slvt check-util check-clocks check-pins check-gating check-bad-inputs
 
 # SCAN CHAINS
 # The routed netlist by default; SCAN_NETLIST=$(FLOW_BUILD)/place.v flushes the placed one.
@@ -67,6 +67,14 @@ check-clocks:
 	  [ $$status = 0 ] || exit $$status; \
 	done
 
+# CLOCK GATING
+# The share of clk registers behind a clock gate, with cells and registers by unit and
+# the ungated groups of 32 bits or more. Below 70% the gates have been lost.
+GATING_NETLIST ?= $(FLOW_BUILD)/final.v
+
+check-gating:
+	python3 scripts/gating_report.py $(GATING_NETLIST) --least 70
+
 # PINS
 # Revision B against A, whatever REVISION is.
 PINS_A ?= build/a/final.def
@@ -92,3 +100,4 @@ check-bad-inputs:
 	@$(call expect_failure,clock_orphan,CLOCK_CORNER=slow CLOCK_DEF=tests/cases/clock_orphan.def CLOCK_SPEF=tests/cases/clock_orphan.spef CLOCK_SDC=tests/cases/clock_orphan.sdc $(CLOCK_TOOL) -exit scripts/clock_report.tcl)
 	@$(call expect_failure,pins_moved,python3 scripts/pin_compare.py tests/cases/pins_a.def tests/cases/pins_b_moved.def)
 	@$(call expect_failure,pins_north,python3 scripts/pin_compare.py tests/cases/pins_a.def tests/cases/pins_b_north.def)
+	@$(call expect_failure,gating_ungated,python3 scripts/gating_report.py tests/cases/gating_ungated.v --least 70)
