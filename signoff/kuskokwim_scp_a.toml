@@ -56,82 +56,78 @@ from = ["u_regs.settings*", "u_regs.u_counter_link.g_hold.hold_q*", "u_regs.u_co
 reason = "the configuration snapshot, the counter request and the count read back are held while the request or acknowledge that qualifies them is up"
 
 # POWER
-# The chip's bumps sit on a 40 um grid on each rail, VDD and VSS 20 um apart in x, placed
-# centrally over the die: VDD at x = 3.46 + 40i um, VSS at 23.46 + 40i um, rows at
-# y = 9.64 + 40j um. Each bump's pad lands on the M9 strap of its net beneath it, and is
-# taken as three feed points 3 um apart along that strap.
+# The chip's bumps sit on a 40 um grid on each rail, VSS and VDD 20 um apart in x, placed
+# centrally over the core: VSS at x = 7.46 + 40i um (7 columns), VDD at 27.46 + 40i um (6),
+# 5 rows at y = 6.4 + 40j um. Each bump's pad lands on the M9 strap of its net beneath it, and is
+# taken as three feed points 3 um apart along that strap. The section below is written by
+# scripts/bump_grid.py from the core area.
 [power]
 sources.VDD = [
-    ["M9", 3.46, 6.64], ["M9", 3.46, 9.64], ["M9", 3.46, 12.64],
-    ["M9", 3.46, 46.64], ["M9", 3.46, 49.64], ["M9", 3.46, 52.64],
-    ["M9", 3.46, 86.64], ["M9", 3.46, 89.64], ["M9", 3.46, 92.64],
-    ["M9", 3.46, 126.64], ["M9", 3.46, 129.64], ["M9", 3.46, 132.64],
-    ["M9", 3.46, 166.64], ["M9", 3.46, 169.64], ["M9", 3.46, 172.64],
-    ["M9", 43.46, 6.64], ["M9", 43.46, 9.64], ["M9", 43.46, 12.64],
-    ["M9", 43.46, 46.64], ["M9", 43.46, 49.64], ["M9", 43.46, 52.64],
-    ["M9", 43.46, 86.64], ["M9", 43.46, 89.64], ["M9", 43.46, 92.64],
-    ["M9", 43.46, 126.64], ["M9", 43.46, 129.64], ["M9", 43.46, 132.64],
-    ["M9", 43.46, 166.64], ["M9", 43.46, 169.64], ["M9", 43.46, 172.64],
-    ["M9", 83.46, 6.64], ["M9", 83.46, 9.64], ["M9", 83.46, 12.64],
-    ["M9", 83.46, 46.64], ["M9", 83.46, 49.64], ["M9", 83.46, 52.64],
-    ["M9", 83.46, 86.64], ["M9", 83.46, 89.64], ["M9", 83.46, 92.64],
-    ["M9", 83.46, 126.64], ["M9", 83.46, 129.64], ["M9", 83.46, 132.64],
-    ["M9", 83.46, 166.64], ["M9", 83.46, 169.64], ["M9", 83.46, 172.64],
-    ["M9", 123.46, 6.64], ["M9", 123.46, 9.64], ["M9", 123.46, 12.64],
-    ["M9", 123.46, 46.64], ["M9", 123.46, 49.64], ["M9", 123.46, 52.64],
-    ["M9", 123.46, 86.64], ["M9", 123.46, 89.64], ["M9", 123.46, 92.64],
-    ["M9", 123.46, 126.64], ["M9", 123.46, 129.64], ["M9", 123.46, 132.64],
-    ["M9", 123.46, 166.64], ["M9", 123.46, 169.64], ["M9", 123.46, 172.64],
-    ["M9", 163.46, 6.64], ["M9", 163.46, 9.64], ["M9", 163.46, 12.64],
-    ["M9", 163.46, 46.64], ["M9", 163.46, 49.64], ["M9", 163.46, 52.64],
-    ["M9", 163.46, 86.64], ["M9", 163.46, 89.64], ["M9", 163.46, 92.64],
-    ["M9", 163.46, 126.64], ["M9", 163.46, 129.64], ["M9", 163.46, 132.64],
-    ["M9", 163.46, 166.64], ["M9", 163.46, 169.64], ["M9", 163.46, 172.64],
-    ["M9", 203.46, 6.64], ["M9", 203.46, 9.64], ["M9", 203.46, 12.64],
-    ["M9", 203.46, 46.64], ["M9", 203.46, 49.64], ["M9", 203.46, 52.64],
-    ["M9", 203.46, 86.64], ["M9", 203.46, 89.64], ["M9", 203.46, 92.64],
-    ["M9", 203.46, 126.64], ["M9", 203.46, 129.64], ["M9", 203.46, 132.64],
-    ["M9", 203.46, 166.64], ["M9", 203.46, 169.64], ["M9", 203.46, 172.64],
-    ["M9", 243.46, 6.64], ["M9", 243.46, 9.64], ["M9", 243.46, 12.64],
-    ["M9", 243.46, 46.64], ["M9", 243.46, 49.64], ["M9", 243.46, 52.64],
-    ["M9", 243.46, 86.64], ["M9", 243.46, 89.64], ["M9", 243.46, 92.64],
-    ["M9", 243.46, 126.64], ["M9", 243.46, 129.64], ["M9", 243.46, 132.64],
-    ["M9", 243.46, 166.64], ["M9", 243.46, 169.64], ["M9", 243.46, 172.64],
+    ["M9", 27.46, 3.4], ["M9", 27.46, 6.4], ["M9", 27.46, 9.4],
+    ["M9", 27.46, 43.4], ["M9", 27.46, 46.4], ["M9", 27.46, 49.4],
+    ["M9", 27.46, 83.4], ["M9", 27.46, 86.4], ["M9", 27.46, 89.4],
+    ["M9", 27.46, 123.4], ["M9", 27.46, 126.4], ["M9", 27.46, 129.4],
+    ["M9", 27.46, 163.4], ["M9", 27.46, 166.4], ["M9", 27.46, 169.4],
+    ["M9", 67.46, 3.4], ["M9", 67.46, 6.4], ["M9", 67.46, 9.4],
+    ["M9", 67.46, 43.4], ["M9", 67.46, 46.4], ["M9", 67.46, 49.4],
+    ["M9", 67.46, 83.4], ["M9", 67.46, 86.4], ["M9", 67.46, 89.4],
+    ["M9", 67.46, 123.4], ["M9", 67.46, 126.4], ["M9", 67.46, 129.4],
+    ["M9", 67.46, 163.4], ["M9", 67.46, 166.4], ["M9", 67.46, 169.4],
+    ["M9", 107.46, 3.4], ["M9", 107.46, 6.4], ["M9", 107.46, 9.4],
+    ["M9", 107.46, 43.4], ["M9", 107.46, 46.4], ["M9", 107.46, 49.4],
+    ["M9", 107.46, 83.4], ["M9", 107.46, 86.4], ["M9", 107.46, 89.4],
+    ["M9", 107.46, 123.4], ["M9", 107.46, 126.4], ["M9", 107.46, 129.4],
+    ["M9", 107.46, 163.4], ["M9", 107.46, 166.4], ["M9", 107.46, 169.4],
+    ["M9", 147.46, 3.4], ["M9", 147.46, 6.4], ["M9", 147.46, 9.4],
+    ["M9", 147.46, 43.4], ["M9", 147.46, 46.4], ["M9", 147.46, 49.4],
+    ["M9", 147.46, 83.4], ["M9", 147.46, 86.4], ["M9", 147.46, 89.4],
+    ["M9", 147.46, 123.4], ["M9", 147.46, 126.4], ["M9", 147.46, 129.4],
+    ["M9", 147.46, 163.4], ["M9", 147.46, 166.4], ["M9", 147.46, 169.4],
+    ["M9", 187.46, 3.4], ["M9", 187.46, 6.4], ["M9", 187.46, 9.4],
+    ["M9", 187.46, 43.4], ["M9", 187.46, 46.4], ["M9", 187.46, 49.4],
+    ["M9", 187.46, 83.4], ["M9", 187.46, 86.4], ["M9", 187.46, 89.4],
+    ["M9", 187.46, 123.4], ["M9", 187.46, 126.4], ["M9", 187.46, 129.4],
+    ["M9", 187.46, 163.4], ["M9", 187.46, 166.4], ["M9", 187.46, 169.4],
+    ["M9", 227.46, 3.4], ["M9", 227.46, 6.4], ["M9", 227.46, 9.4],
+    ["M9", 227.46, 43.4], ["M9", 227.46, 46.4], ["M9", 227.46, 49.4],
+    ["M9", 227.46, 83.4], ["M9", 227.46, 86.4], ["M9", 227.46, 89.4],
+    ["M9", 227.46, 123.4], ["M9", 227.46, 126.4], ["M9", 227.46, 129.4],
+    ["M9", 227.46, 163.4], ["M9", 227.46, 166.4], ["M9", 227.46, 169.4],
 ]
 sources.VSS = [
-    ["M9", 23.46, 6.64], ["M9", 23.46, 9.64], ["M9", 23.46, 12.64],
-    ["M9", 23.46, 46.64], ["M9", 23.46, 49.64], ["M9", 23.46, 52.64],
-    ["M9", 23.46, 86.64], ["M9", 23.46, 89.64], ["M9", 23.46, 92.64],
-    ["M9", 23.46, 126.64], ["M9", 23.46, 129.64], ["M9", 23.46, 132.64],
-    ["M9", 23.46, 166.64], ["M9", 23.46, 169.64], ["M9", 23.46, 172.64],
-    ["M9", 63.46, 6.64], ["M9", 63.46, 9.64], ["M9", 63.46, 12.64],
-    ["M9", 63.46, 46.64], ["M9", 63.46, 49.64], ["M9", 63.46, 52.64],
-    ["M9", 63.46, 86.64], ["M9", 63.46, 89.64], ["M9", 63.46, 92.64],
-    ["M9", 63.46, 126.64], ["M9", 63.46, 129.64], ["M9", 63.46, 132.64],
-    ["M9", 63.46, 166.64], ["M9", 63.46, 169.64], ["M9", 63.46, 172.64],
-    ["M9", 103.46, 6.64], ["M9", 103.46, 9.64], ["M9", 103.46, 12.64],
-    ["M9", 103.46, 46.64], ["M9", 103.46, 49.64], ["M9", 103.46, 52.64],
-    ["M9", 103.46, 86.64], ["M9", 103.46, 89.64], ["M9", 103.46, 92.64],
-    ["M9", 103.46, 126.64], ["M9", 103.46, 129.64], ["M9", 103.46, 132.64],
-    ["M9", 103.46, 166.64], ["M9", 103.46, 169.64], ["M9", 103.46, 172.64],
-    ["M9", 143.46, 6.64], ["M9", 143.46, 9.64], ["M9", 143.46, 12.64],
-    ["M9", 143.46, 46.64], ["M9", 143.46, 49.64], ["M9", 143.46, 52.64],
-    ["M9", 143.46, 86.64], ["M9", 143.46, 89.64], ["M9", 143.46, 92.64],
-    ["M9", 143.46, 126.64], ["M9", 143.46, 129.64], ["M9", 143.46, 132.64],
-    ["M9", 143.46, 166.64], ["M9", 143.46, 169.64], ["M9", 143.46, 172.64],
-    ["M9", 183.46, 6.64], ["M9", 183.46, 9.64], ["M9", 183.46, 12.64],
-    ["M9", 183.46, 46.64], ["M9", 183.46, 49.64], ["M9", 183.46, 52.64],
-    ["M9", 183.46, 86.64], ["M9", 183.46, 89.64], ["M9", 183.46, 92.64],
-    ["M9", 183.46, 126.64], ["M9", 183.46, 129.64], ["M9", 183.46, 132.64],
-    ["M9", 183.46, 166.64], ["M9", 183.46, 169.64], ["M9", 183.46, 172.64],
-    ["M9", 223.46, 6.64], ["M9", 223.46, 9.64], ["M9", 223.46, 12.64],
-    ["M9", 223.46, 46.64], ["M9", 223.46, 49.64], ["M9", 223.46, 52.64],
-    ["M9", 223.46, 86.64], ["M9", 223.46, 89.64], ["M9", 223.46, 92.64],
-    ["M9", 223.46, 126.64], ["M9", 223.46, 129.64], ["M9", 223.46, 132.64],
-    ["M9", 223.46, 166.64], ["M9", 223.46, 169.64], ["M9", 223.46, 172.64],
-    ["M9", 263.46, 6.64], ["M9", 263.46, 9.64], ["M9", 263.46, 12.64],
-    ["M9", 263.46, 46.64], ["M9", 263.46, 49.64], ["M9", 263.46, 52.64],
-    ["M9", 263.46, 86.64], ["M9", 263.46, 89.64], ["M9", 263.46, 92.64],
-    ["M9", 263.46, 126.64], ["M9", 263.46, 129.64], ["M9", 263.46, 132.64],
-    ["M9", 263.46, 166.64], ["M9", 263.46, 169.64], ["M9", 263.46, 172.64],
+    ["M9", 7.46, 3.4], ["M9", 7.46, 6.4], ["M9", 7.46, 9.4],
+    ["M9", 7.46, 43.4], ["M9", 7.46, 46.4], ["M9", 7.46, 49.4],
+    ["M9", 7.46, 83.4], ["M9", 7.46, 86.4], ["M9", 7.46, 89.4],
+    ["M9", 7.46, 123.4], ["M9", 7.46, 126.4], ["M9", 7.46, 129.4],
+    ["M9", 7.46, 163.4], ["M9", 7.46, 166.4], ["M9", 7.46, 169.4],
+    ["M9", 47.46, 3.4], ["M9", 47.46, 6.4], ["M9", 47.46, 9.4],
+    ["M9", 47.46, 43.4], ["M9", 47.46, 46.4], ["M9", 47.46, 49.4],
+    ["M9", 47.46, 83.4], ["M9", 47.46, 86.4], ["M9", 47.46, 89.4],
+    ["M9", 47.46, 123.4], ["M9", 47.46, 126.4], ["M9", 47.46, 129.4],
+    ["M9", 47.46, 163.4], ["M9", 47.46, 166.4], ["M9", 47.46, 169.4],
+    ["M9", 87.46, 3.4], ["M9", 87.46, 6.4], ["M9", 87.46, 9.4],
+    ["M9", 87.46, 43.4], ["M9", 87.46, 46.4], ["M9", 87.46, 49.4],
+    ["M9", 87.46, 83.4], ["M9", 87.46, 86.4], ["M9", 87.46, 89.4],
+    ["M9", 87.46, 123.4], ["M9", 87.46, 126.4], ["M9", 87.46, 129.4],
+    ["M9", 87.46, 163.4], ["M9", 87.46, 166.4], ["M9", 87.46, 169.4],
+    ["M9", 127.46, 3.4], ["M9", 127.46, 6.4], ["M9", 127.46, 9.4],
+    ["M9", 127.46, 43.4], ["M9", 127.46, 46.4], ["M9", 127.46, 49.4],
+    ["M9", 127.46, 83.4], ["M9", 127.46, 86.4], ["M9", 127.46, 89.4],
+    ["M9", 127.46, 123.4], ["M9", 127.46, 126.4], ["M9", 127.46, 129.4],
+    ["M9", 127.46, 163.4], ["M9", 127.46, 166.4], ["M9", 127.46, 169.4],
+    ["M9", 167.46, 3.4], ["M9", 167.46, 6.4], ["M9", 167.46, 9.4],
+    ["M9", 167.46, 43.4], ["M9", 167.46, 46.4], ["M9", 167.46, 49.4],
+    ["M9", 167.46, 83.4], ["M9", 167.46, 86.4], ["M9", 167.46, 89.4],
+    ["M9", 167.46, 123.4], ["M9", 167.46, 126.4], ["M9", 167.46, 129.4],
+    ["M9", 167.46, 163.4], ["M9", 167.46, 166.4], ["M9", 167.46, 169.4],
+    ["M9", 207.46, 3.4], ["M9", 207.46, 6.4], ["M9", 207.46, 9.4],
+    ["M9", 207.46, 43.4], ["M9", 207.46, 46.4], ["M9", 207.46, 49.4],
+    ["M9", 207.46, 83.4], ["M9", 207.46, 86.4], ["M9", 207.46, 89.4],
+    ["M9", 207.46, 123.4], ["M9", 207.46, 126.4], ["M9", 207.46, 129.4],
+    ["M9", 207.46, 163.4], ["M9", 207.46, 166.4], ["M9", 207.46, 169.4],
+    ["M9", 247.46, 3.4], ["M9", 247.46, 6.4], ["M9", 247.46, 9.4],
+    ["M9", 247.46, 43.4], ["M9", 247.46, 46.4], ["M9", 247.46, 49.4],
+    ["M9", 247.46, 83.4], ["M9", 247.46, 86.4], ["M9", 247.46, 89.4],
+    ["M9", 247.46, 123.4], ["M9", 247.46, 126.4], ["M9", 247.46, 129.4],
+    ["M9", 247.46, 163.4], ["M9", 247.46, 166.4], ["M9", 247.46, 169.4],
 ]

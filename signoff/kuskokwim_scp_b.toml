@@ -56,82 +56,65 @@ from = ["u_regs.settings*", "u_regs.u_counter_link.g_hold.hold_q*", "u_regs.u_co
 reason = "the configuration snapshot, the counter request and the count read back are held while the request or acknowledge that qualifies them is up"
 
 # POWER
-# The chip's bumps sit on a 40 um grid on each rail, VDD and VSS 20 um apart in x, placed
-# centrally over the die: VDD at x = 3.46 + 40i um, VSS at 23.46 + 40i um, rows at
-# y = 5.32 + 40j um. Each bump's pad lands on the M9 strap of its net beneath it, and is
-# taken as three feed points 3 um apart along that strap.
+# The chip's bumps sit on a 40 um grid on each rail, VSS and VDD 20 um apart in x, placed
+# centrally over the core: VSS at x = 7.46 + 40i um (7 columns), VDD at 27.46 + 40i um (6),
+# 4 rows at y = 22.08 + 40j um. Each bump's pad lands on the M9 strap of its net beneath it, and is
+# taken as three feed points 3 um apart along that strap. The section below is written by
+# scripts/bump_grid.py from the core area.
 [power]
 sources.VDD = [
-    ["M9", 3.46, 2.32], ["M9", 3.46, 5.32], ["M9", 3.46, 8.32],
-    ["M9", 3.46, 42.32], ["M9", 3.46, 45.32], ["M9", 3.46, 48.32],
-    ["M9", 3.46, 82.32], ["M9", 3.46, 85.32], ["M9", 3.46, 88.32],
-    ["M9", 3.46, 122.32], ["M9", 3.46, 125.32], ["M9", 3.46, 128.32],
-    ["M9", 3.46, 162.32], ["M9", 3.46, 165.32], ["M9", 3.46, 168.32],
-    ["M9", 43.46, 2.32], ["M9", 43.46, 5.32], ["M9", 43.46, 8.32],
-    ["M9", 43.46, 42.32], ["M9", 43.46, 45.32], ["M9", 43.46, 48.32],
-    ["M9", 43.46, 82.32], ["M9", 43.46, 85.32], ["M9", 43.46, 88.32],
-    ["M9", 43.46, 122.32], ["M9", 43.46, 125.32], ["M9", 43.46, 128.32],
-    ["M9", 43.46, 162.32], ["M9", 43.46, 165.32], ["M9", 43.46, 168.32],
-    ["M9", 83.46, 2.32], ["M9", 83.46, 5.32], ["M9", 83.46, 8.32],
-    ["M9", 83.46, 42.32], ["M9", 83.46, 45.32], ["M9", 83.46, 48.32],
-    ["M9", 83.46, 82.32], ["M9", 83.46, 85.32], ["M9", 83.46, 88.32],
-    ["M9", 83.46, 122.32], ["M9", 83.46, 125.32], ["M9", 83.46, 128.32],
-    ["M9", 83.46, 162.32], ["M9", 83.46, 165.32], ["M9", 83.46, 168.32],
-    ["M9", 123.46, 2.32], ["M9", 123.46, 5.32], ["M9", 123.46, 8.32],
-    ["M9", 123.46, 42.32], ["M9", 123.46, 45.32], ["M9", 123.46, 48.32],
-    ["M9", 123.46, 82.32], ["M9", 123.46, 85.32], ["M9", 123.46, 88.32],
-    ["M9", 123.46, 122.32], ["M9", 123.46, 125.32], ["M9", 123.46, 128.32],
-    ["M9", 123.46, 162.32], ["M9", 123.46, 165.32], ["M9", 123.46, 168.32],
-    ["M9", 163.46, 2.32], ["M9", 163.46, 5.32], ["M9", 163.46, 8.32],
-    ["M9", 163.46, 42.32], ["M9", 163.46, 45.32], ["M9", 163.46, 48.32],
-    ["M9", 163.46, 82.32], ["M9", 163.46, 85.32], ["M9", 163.46, 88.32],
-    ["M9", 163.46, 122.32], ["M9", 163.46, 125.32], ["M9", 163.46, 128.32],
-    ["M9", 163.46, 162.32], ["M9", 163.46, 165.32], ["M9", 163.46, 168.32],
-    ["M9", 203.46, 2.32], ["M9", 203.46, 5.32], ["M9", 203.46, 8.32],
-    ["M9", 203.46, 42.32], ["M9", 203.46, 45.32], ["M9", 203.46, 48.32],
-    ["M9", 203.46, 82.32], ["M9", 203.46, 85.32], ["M9", 203.46, 88.32],
-    ["M9", 203.46, 122.32], ["M9", 203.46, 125.32], ["M9", 203.46, 128.32],
-    ["M9", 203.46, 162.32], ["M9", 203.46, 165.32], ["M9", 203.46, 168.32],
-    ["M9", 243.46, 2.32], ["M9", 243.46, 5.32], ["M9", 243.46, 8.32],
-    ["M9", 243.46, 42.32], ["M9", 243.46, 45.32], ["M9", 243.46, 48.32],
-    ["M9", 243.46, 82.32], ["M9", 243.46, 85.32], ["M9", 243.46, 88.32],
-    ["M9", 243.46, 122.32], ["M9", 243.46, 125.32], ["M9", 243.46, 128.32],
-    ["M9", 243.46, 162.32], ["M9", 243.46, 165.32], ["M9", 243.46, 168.32],
+    ["M9", 27.46, 19.08], ["M9", 27.46, 22.08], ["M9", 27.46, 25.08],
+    ["M9", 27.46, 59.08], ["M9", 27.46, 62.08], ["M9", 27.46, 65.08],
+    ["M9", 27.46, 99.08], ["M9", 27.46, 102.08], ["M9", 27.46, 105.08],
+    ["M9", 27.46, 139.08], ["M9", 27.46, 142.08], ["M9", 27.46, 145.08],
+    ["M9", 67.46, 19.08], ["M9", 67.46, 22.08], ["M9", 67.46, 25.08],
+    ["M9", 67.46, 59.08], ["M9", 67.46, 62.08], ["M9", 67.46, 65.08],
+    ["M9", 67.46, 99.08], ["M9", 67.46, 102.08], ["M9", 67.46, 105.08],
+    ["M9", 67.46, 139.08], ["M9", 67.46, 142.08], ["M9", 67.46, 145.08],
+    ["M9", 107.46, 19.08], ["M9", 107.46, 22.08], ["M9", 107.46, 25.08],
+    ["M9", 107.46, 59.08], ["M9", 107.46, 62.08], ["M9", 107.46, 65.08],
+    ["M9", 107.46, 99.08], ["M9", 107.46, 102.08], ["M9", 107.46, 105.08],
+    ["M9", 107.46, 139.08], ["M9", 107.46, 142.08], ["M9", 107.46, 145.08],
+    ["M9", 147.46, 19.08], ["M9", 147.46, 22.08], ["M9", 147.46, 25.08],
+    ["M9", 147.46, 59.08], ["M9", 147.46, 62.08], ["M9", 147.46, 65.08],
+    ["M9", 147.46, 99.08], ["M9", 147.46, 102.08], ["M9", 147.46, 105.08],
+    ["M9", 147.46, 139.08], ["M9", 147.46, 142.08], ["M9", 147.46, 145.08],
+    ["M9", 187.46, 19.08], ["M9", 187.46, 22.08], ["M9", 187.46, 25.08],
+    ["M9", 187.46, 59.08], ["M9", 187.46, 62.08], ["M9", 187.46, 65.08],
+    ["M9", 187.46, 99.08], ["M9", 187.46, 102.08], ["M9", 187.46, 105.08],
+    ["M9", 187.46, 139.08], ["M9", 187.46, 142.08], ["M9", 187.46, 145.08],
+    ["M9", 227.46, 19.08], ["M9", 227.46, 22.08], ["M9", 227.46, 25.08],
+    ["M9", 227.46, 59.08], ["M9", 227.46, 62.08], ["M9", 227.46, 65.08],
+    ["M9", 227.46, 99.08], ["M9", 227.46, 102.08], ["M9", 227.46, 105.08],
+    ["M9", 227.46, 139.08], ["M9", 227.46, 142.08], ["M9", 227.46, 145.08],
 ]
 sources.VSS = [
-    ["M9", 23.46, 2.32], ["M9", 23.46, 5.32], ["M9", 23.46, 8.32],
-    ["M9", 23.46, 42.32], ["M9", 23.46, 45.32], ["M9", 23.46, 48.32],
-    ["M9", 23.46, 82.32], ["M9", 23.46, 85.32], ["M9", 23.46, 88.32],
-    ["M9", 23.46, 122.32], ["M9", 23.46, 125.32], ["M9", 23.46, 128.32],
-    ["M9", 23.46, 162.32], ["M9", 23.46, 165.32], ["M9", 23.46, 168.32],
-    ["M9", 63.46, 2.32], ["M9", 63.46, 5.32], ["M9", 63.46, 8.32],
-    ["M9", 63.46, 42.32], ["M9", 63.46, 45.32], ["M9", 63.46, 48.32],
-    ["M9", 63.46, 82.32], ["M9", 63.46, 85.32], ["M9", 63.46, 88.32],
-    ["M9", 63.46, 122.32], ["M9", 63.46, 125.32], ["M9", 63.46, 128.32],
-    ["M9", 63.46, 162.32], ["M9", 63.46, 165.32], ["M9", 63.46, 168.32],
-    ["M9", 103.46, 2.32], ["M9", 103.46, 5.32], ["M9", 103.46, 8.32],
-    ["M9", 103.46, 42.32], ["M9", 103.46, 45.32], ["M9", 103.46, 48.32],
-    ["M9", 103.46, 82.32], ["M9", 103.46, 85.32], ["M9", 103.46, 88.32],
-    ["M9", 103.46, 122.32], ["M9", 103.46, 125.32], ["M9", 103.46, 128.32],
-    ["M9", 103.46, 162.32], ["M9", 103.46, 165.32], ["M9", 103.46, 168.32],
-    ["M9", 143.46, 2.32], ["M9", 143.46, 5.32], ["M9", 143.46, 8.32],
-    ["M9", 143.46, 42.32], ["M9", 143.46, 45.32], ["M9", 143.46, 48.32],
-    ["M9", 143.46, 82.32], ["M9", 143.46, 85.32], ["M9", 143.46, 88.32],
-    ["M9", 143.46, 122.32], ["M9", 143.46, 125.32], ["M9", 143.46, 128.32],
-    ["M9", 143.46, 162.32], ["M9", 143.46, 165.32], ["M9", 143.46, 168.32],
-    ["M9", 183.46, 2.32], ["M9", 183.46, 5.32], ["M9", 183.46, 8.32],
-    ["M9", 183.46, 42.32], ["M9", 183.46, 45.32], ["M9", 183.46, 48.32],
-    ["M9", 183.46, 82.32], ["M9", 183.46, 85.32], ["M9", 183.46, 88.32],
-    ["M9", 183.46, 122.32], ["M9", 183.46, 125.32], ["M9", 183.46, 128.32],
-    ["M9", 183.46, 162.32], ["M9", 183.46, 165.32], ["M9", 183.46, 168.32],
-    ["M9", 223.46, 2.32], ["M9", 223.46, 5.32], ["M9", 223.46, 8.32],
-    ["M9", 223.46, 42.32], ["M9", 223.46, 45.32], ["M9", 223.46, 48.32],
-    ["M9", 223.46, 82.32], ["M9", 223.46, 85.32], ["M9", 223.46, 88.32],
-    ["M9", 223.46, 122.32], ["M9", 223.46, 125.32], ["M9", 223.46, 128.32],
-    ["M9", 223.46, 162.32], ["M9", 223.46, 165.32], ["M9", 223.46, 168.32],
-    ["M9", 263.46, 2.32], ["M9", 263.46, 5.32], ["M9", 263.46, 8.32],
-    ["M9", 263.46, 42.32], ["M9", 263.46, 45.32], ["M9", 263.46, 48.32],
-    ["M9", 263.46, 82.32], ["M9", 263.46, 85.32], ["M9", 263.46, 88.32],
-    ["M9", 263.46, 122.32], ["M9", 263.46, 125.32], ["M9", 263.46, 128.32],
-    ["M9", 263.46, 162.32], ["M9", 263.46, 165.32], ["M9", 263.46, 168.32],
+    ["M9", 7.46, 19.08], ["M9", 7.46, 22.08], ["M9", 7.46, 25.08],
+    ["M9", 7.46, 59.08], ["M9", 7.46, 62.08], ["M9", 7.46, 65.08],
+    ["M9", 7.46, 99.08], ["M9", 7.46, 102.08], ["M9", 7.46, 105.08],
+    ["M9", 7.46, 139.08], ["M9", 7.46, 142.08], ["M9", 7.46, 145.08],
+    ["M9", 47.46, 19.08], ["M9", 47.46, 22.08], ["M9", 47.46, 25.08],
+    ["M9", 47.46, 59.08], ["M9", 47.46, 62.08], ["M9", 47.46, 65.08],
+    ["M9", 47.46, 99.08], ["M9", 47.46, 102.08], ["M9", 47.46, 105.08],
+    ["M9", 47.46, 139.08], ["M9", 47.46, 142.08], ["M9", 47.46, 145.08],
+    ["M9", 87.46, 19.08], ["M9", 87.46, 22.08], ["M9", 87.46, 25.08],
+    ["M9", 87.46, 59.08], ["M9", 87.46, 62.08], ["M9", 87.46, 65.08],
+    ["M9", 87.46, 99.08], ["M9", 87.46, 102.08], ["M9", 87.46, 105.08],
+    ["M9", 87.46, 139.08], ["M9", 87.46, 142.08], ["M9", 87.46, 145.08],
+    ["M9", 127.46, 19.08], ["M9", 127.46, 22.08], ["M9", 127.46, 25.08],
+    ["M9", 127.46, 59.08], ["M9", 127.46, 62.08], ["M9", 127.46, 65.08],
+    ["M9", 127.46, 99.08], ["M9", 127.46, 102.08], ["M9", 127.46, 105.08],
+    ["M9", 127.46, 139.08], ["M9", 127.46, 142.08], ["M9", 127.46, 145.08],
+    ["M9", 167.46, 19.08], ["M9", 167.46, 22.08], ["M9", 167.46, 25.08],
+    ["M9", 167.46, 59.08], ["M9", 167.46, 62.08], ["M9", 167.46, 65.08],
+    ["M9", 167.46, 99.08], ["M9", 167.46, 102.08], ["M9", 167.46, 105.08],
+    ["M9", 167.46, 139.08], ["M9", 167.46, 142.08], ["M9", 167.46, 145.08],
+    ["M9", 207.46, 19.08], ["M9", 207.46, 22.08], ["M9", 207.46, 25.08],
+    ["M9", 207.46, 59.08], ["M9", 207.46, 62.08], ["M9", 207.46, 65.08],
+    ["M9", 207.46, 99.08], ["M9", 207.46, 102.08], ["M9", 207.46, 105.08],
+    ["M9", 207.46, 139.08], ["M9", 207.46, 142.08], ["M9", 207.46, 145.08],
+    ["M9", 247.46, 19.08], ["M9", 247.46, 22.08], ["M9", 247.46, 25.08],
+    ["M9", 247.46, 59.08], ["M9", 247.46, 62.08], ["M9", 247.46, 65.08],
+    ["M9", 247.46, 99.08], ["M9", 247.46, 102.08], ["M9", 247.46, 105.08],
+    ["M9", 247.46, 139.08], ["M9", 247.46, 142.08], ["M9", 247.46, 145.08],
 ]
