@@ -471,9 +471,13 @@ slow corner with every register kept:
      - 106,355
 
 Every one of these macro rows fits its outline, so the rule gives 6. A bank moves the
-size by only 1.2 to 1.9%, so the slice stays near 100,000 cells whatever the count,
-about twice the estimate. We record that size as it is. The design is neither padded
-nor cut to reach the estimate.
+size by only 1.2 to 1.9%, so the slice stays near 100,000 cells whatever the count.
+The planned size is therefore about 100,000 cells at six banks, twice the
+requirements' estimate of about 50,000. Run 01 gives the causes: the slice holds about 21,400
+registers, and each maps to a scan-capable flop with only an inverted output, so most
+took an inverter and a hold multiplexer besides. Clock gating (run 08) then took the
+hold multiplexers of about 16,300 registers and brought the synthesized slice to about
+85,300 cells, still 1.7 times the estimate. The design is neither padded nor cut to reach the estimate.
 
 With the descriptor ring's two macros, six banks give 20 macros in all (12 for the
 table, 2 for the descriptors, 4 for the egress buffer and 2 for the hold buffer),
@@ -491,10 +495,19 @@ Clocks, resets and crossings
 ----------------------------
 
 ``clk`` (1.0 GHz) is rooted at the centre of the south edge. SRAM clock pins join the
-register tree after it is built. Clock gates (the kit's ICG with its test enable on
-``scan_en``) sit behind a wrapper and gate the SipHash cores, the hold buffer and the
-egress write pairing. ``cfg_clk`` (100 MHz, asynchronous) clocks the register port
-only. In scan shift both clocks run at 100 MHz.
+register tree after it is built. ``cfg_clk`` (100 MHz, asynchronous) clocks the register
+port only. In scan shift both clocks run at 100 MHz.
+
+Every group of eight or more register bits that loads under one enable sits behind a
+clock gate, the kit's ICG, in place of a hold multiplexer. Synthesis adds the gates
+for the groups it finds, and the RTL places them through the ``clock_gate`` wrapper
+where synthesis finds no enable: the SipHash cores, the hold buffer, the egress write
+pairing and the commit unit's port buffers. The layout flow joins the test enable of
+every gate to ``scan_en``, so shift mode opens them all. Registers that load every
+cycle (pipeline stages, delay lines) and bits with an enable of their own (the free
+map, the egress answer flags) stay ungated. The tree is built through the gates and
+balanced at the registers behind them, and each gate's enable is timed against the
+clock at the gate in both modes.
 
 Each reset pin is synchronized in its own domain by three flip-flops and then acts
 synchronously, because the kit's scan flop has no asynchronous reset. Each unit takes
@@ -592,6 +605,15 @@ fakeram7_128x64 and 6 x 16.72 x 84 = 8,427 um2 of fakeram_256x128, 14,205 um2 in
 all. With about 9,400 um2 of cells at 52%, the core is 14,205 + 9,400 / 0.52 = 32,280
 um2, and at 1.5:1 that is 220 x 147 um. These are planning figures until the trial
 synthesis sets the outline.
+
+The outline as built comes from the clock-gated netlist (run 08). The 20 macros take
+13,483 um2. After the scan flops are swapped in, the cells take 15,123 um2 at the
+floorplan, and the taps about 0.43% of the core. At 52% revision A's core is
+13,483 + (15,123 + 182) / 0.52 = 42,915 um2, which at 1.5:1 is 254.718 x 168.48 um
+(4,717 sites wide, and 78 times the 2.16 um step high). The macro row of twelve columns and six channels is
+248.64 um wide, 6.08 um less than the core. Revision B keeps the width and at 56% takes
+13,483 + (15,123 + 173) / 0.56 = 40,797 um2, so its core is 159.84 um high (56.2%). The die
+adds a 2.16 um margin on each side.
 
 The macros take 44% of the core and have their signal pins on one vertical edge each,
 so they stand in one row along the north edge, where no pins are allowed and where
