@@ -41,9 +41,11 @@ revision A and 300 to 347 ps in revision B (``make check-clocks`` on the layouts
 run 07), and the port budgets are written against the mean clock arrival at the
 port registers, so the neighbours' budgets hold when their clocks arrive with the
 block's pin. Both resets are asynchronous, active low, and must stay low for at least
-8 ``cfg_clk`` cycles (80 ns). After ``rst_n`` software should write a fresh key
-before enabling traffic, because the tag generator restarts from the same state
-after each reset (design review, finding S8).
+8 ``cfg_clk`` cycles (80 ns). ``rst_n`` alone needs no action from software: the
+keys stay valid, and the tags issued after it differ from those before it. After
+``cfg_rst_n``, alone or with ``rst_n``, both keys are cleared, and software must write
+a key that it has not used before. Under an old key the tags after power-up or
+``cfg_rst_n`` can repeat those of an earlier run.
 
 Timing views and constraints
 ----------------------------

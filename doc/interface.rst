@@ -222,7 +222,8 @@ The slice issues a tag T to each client that it answers. T is
 {2'b00, tag_check[18:0], index[10:0]}. The index names the association record, and
 tag_check is 19 bits that cannot be predicted without the signing key (how they are
 drawn is given in the specification, under the association handshake). tag_check is
-not zero, so T is not zero either. The slice's INIT-ACK offers the client T as its
+not zero, so T is not zero either. Under one key, the tags issued after ``rst_n``
+differ from those issued before it. The slice's INIT-ACK offers the client T as its
 initiate tag and also as its initial TSN.
 
 Toward the server the slice uses the server-side tag {attempt[1:0], T[29:0]} as the
@@ -621,7 +622,7 @@ cycle after ``cfg_ack``. The port answers a register of its own (all addresses b
 the counters) 1 to 3 cycles after it first sees ``cfg_req``, and a counter within 10
 cycles. A write to a configuration register while a snapshot is in flight waits until
 that snapshot is acknowledged, and is answered within 10 cycles. The snapshot crossing
-takes the registers themselves as its stable data, so no second copy of the 431
+takes the registers themselves as its stable data, so no second copy of the 447
 configuration bits is kept. A write to a register of its own is acknowledged once the ``cfg_clk`` copy is
 written, before it reaches the ``clk`` domain. A counter write is acknowledged
 after the counter has been cleared. An unmapped address reads 0, and writes to it are
@@ -656,6 +657,11 @@ Word addresses. All registers are in the ``cfg_clk`` domain except the counters.
      - RO
      -
      - see below
+   * - 0x003
+     - EPOCH
+     - RO
+     - 0
+     - [15:0] resets of the ``clk`` domain since ``cfg_rst_n``, modulo 2^16
    * - 0x004-0x007
      - KEY0_0..3
      - WO, reads 0
@@ -733,9 +739,9 @@ the key that is not active and then flips CONTROL bit 0. Cookies signed under th
 key stay valid while that key is.
 
 The configuration (both keys with their valid bits, CONTROL, LIFETIME, both timeouts,
-TICK_SHIFT, the INIT-ACK fields and BACKLOG_THRESHOLD) reaches the ``clk`` domain as
-one snapshot, after every write to it and after each reset. A snapshot is not
-applied in part. Until the first snapshot after ``rst_n`` has arrived, the slice
+TICK_SHIFT, the INIT-ACK fields, BACKLOG_THRESHOLD and EPOCH) reaches the ``clk``
+domain as one snapshot, after every write to it and after each reset. A snapshot is
+not applied in part. Until the first snapshot after ``rst_n`` has arrived, the slice
 answers no INIT (``init_no_key``) and accepts no COOKIE-ECHO (``echo_bad_key``).
 
 A sweep pass over all records starts every PENDING_TIMEOUT ticks and every
@@ -910,21 +916,28 @@ hold buffers and all queues empty, the counters and the timestamp go to zero, an
 lasts and ``m_axis_tvalid`` falls, so a packet leaving at that moment is cut short
 without ``tlast``. The classifier should resume at a packet boundary, since a beat
 that continues a cut packet is taken as a new packet and fails its checks. The
-``cfg_clk`` registers keep their values. While the ``clk`` domain is in reset the
-register port answers a counter access at once, as fast as a ``cfg_clk`` register,
-with zero data and STATUS bit 4 set, and a counter access already waiting for the
-``clk`` domain is answered the same way. Once ``rst_n`` has ended, the ``clk`` domain
-asks for a snapshot, and INITs and COOKIE-ECHOs are dropped until it arrives.
+``cfg_clk`` registers keep their values, except that EPOCH advances by one. The
+first snapshot after the reset mixes EPOCH into the tag generator, so the tags issued
+after ``rst_n`` differ from those issued before it under the same key (the rule is
+in the specification, under Tags across resets). While the ``clk`` domain is in
+reset the register port answers a counter access at once, as fast as a ``cfg_clk``
+register, with zero data and STATUS bit 4 set, and a counter access already waiting
+for the ``clk`` domain is answered the same way. Once ``rst_n`` has ended, the
+``clk`` domain asks for a snapshot, and INITs and COOKIE-ECHOs are dropped until it
+arrives.
 
-``cfg_rst_n`` alone sets the ``cfg_clk`` registers to its reset value, clears both
-key valid bits and STATUS bits 1 and 4, and abandons a snapshot or counter access in
-flight. ``cfg_ack`` stays low while it lasts and for up to 4 ``cfg_clk`` cycles after.
-A request held on ``cfg_req`` through the reset is served after it as a new request.
-The ``clk`` domain keeps forwarding traffic and keeps its configuration copy until
-the snapshot that follows the reset arrives. That snapshot has no valid key, so new
-handshakes stop until software writes a key, while existing associations go on.
+``cfg_rst_n`` alone sets the ``cfg_clk`` registers to their reset values, clears both
+key valid bits, EPOCH and STATUS bits 1 and 4, and abandons a snapshot or counter
+access in flight. ``cfg_ack`` stays low while it lasts and for up to 4 ``cfg_clk``
+cycles after. A request held on ``cfg_req`` through the reset is served after it as a
+new request. The ``clk`` domain keeps forwarding traffic and keeps its configuration
+copy until the snapshot that follows the reset arrives. That snapshot has no valid
+key, so new handshakes stop until software writes a key, while existing associations
+go on.
 
-Both resets together leave the slice as after power-up.
+Both resets together leave the slice as after power-up, with EPOCH at 0. Under a key
+used before them the tags can repeat those issued after the previous power-up, so
+software writes a new key after ``cfg_rst_n``.
 
 Each reset must be low for at least 8 ``cfg_clk`` cycles (80 ns), in both modes.
 The figure covers these needs:

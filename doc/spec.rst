@@ -258,10 +258,73 @@ accepted by the sign core takes tag_check = G[18:0], or 1 if that is zero, and G
 rotates left by 19. Each MAC that the sign core finishes XORs into G the word v1 XOR
 v3 of its final SipHash state, which the cookie does not reveal (the MAC is v0 XOR v1
 XOR v2 XOR v3). In a cycle with both, the INIT takes G before the update. Each
-snapshot XORs k0 XOR k1 of the active key into G, and ``rst_n`` clears it. This keeps
-T unpredictable to anyone who sees the slice's packets but not the key. We make no
+snapshot XORs k0 XOR k1 of the active key into G, and ``rst_n`` clears it. The first
+snapshot after ``rst_n`` also XORs in the reset epoch (below). This keeps T
+unpredictable to anyone who sees the slice's packets but not the key. We make no
 stronger claim for it. The bits depend on cycle timing, so the testbench and the
-reference model take T from the INIT-ACK.
+reference model take T from the INIT-ACK, except where the next section fixes them.
+
+Tags across resets
+~~~~~~~~~~~~~~~~~~
+
+``rst_n`` clears G, the allocator's rotating pointer and every record. If nothing
+else changed, the slice would issue after a reset the same tags, in the same order,
+as after the reset before it, whenever the key and the traffic were the same. A
+server that still holds an association from before the reset would then take the
+new association's packets for the old one, and its retransmitted SHUTDOWN-ACK could
+reach the new client. The slice therefore counts the resets of the ``clk`` domain in
+a 16-bit register EPOCH in the ``cfg_clk`` domain, which ``rst_n`` does not reset,
+and feeds it into G.
+
+* ``cfg_rst_n`` sets EPOCH to 0.
+* EPOCH advances by one, modulo 2^16, in the ``cfg_clk`` cycle after STATUS bit 0
+  rises, so once for every ``rst_n`` of at least the minimum length. It reads the new
+  value at most 4 ``cfg_clk`` cycles after ``rst_n`` falls.
+* An ``rst_n`` that is low at any time while ``cfg_rst_n`` is low leaves EPOCH at 0
+  once both have ended, whichever ends first. An ``rst_n`` that begins 4 or more
+  ``cfg_clk`` cycles after ``cfg_rst_n`` has risen advances it.
+* EPOCH travels to the ``clk`` domain in the configuration snapshot. The first
+  snapshot that arrives after ``rst_n`` XORs the 64-bit word {EPOCH, EPOCH, EPOCH,
+  EPOCH} into G, in the same cycle as k0 XOR k1 of the active key. Later snapshots
+  XOR only the key, as before. EPOCH is readable at address 0x003.
+
+INITs take G[18:0] and rotate G left by 19. The n-th INIT of an epoch (n = 0, 1, ...)
+that is accepted before the epoch's first sign MAC has finished therefore takes bits
+18:0 of G rotated left by 19n, G being its value after the first snapshot. Each such
+19-bit field holds every bit of EPOCH at least once, and a field that starts at one
+bit of EPOCH holds the same bit again 16 places up. For any two different EPOCH
+values, each field therefore differs, and never in its bit 0 alone, so the
+substitution of 1 for a zero tag_check cannot hide the difference. With the same key,
+register writes and traffic, each of these tags differs from the tag at the same
+place in the previous epoch. Each sign MAC covers its T, so the MACs that follow make
+the two epochs' later tags unrelated, and two of them match only by chance, 1 in
+2^19, as any two tags do. The count wraps after 65,536 resets of ``rst_n`` alone.
+
+With a key whose halves are equal (k0 = k1), every snapshot leaves G as it is, and
+the first tags of an epoch follow from EPOCH alone. After ``rst_n`` every record is
+FREE and the pointer is 0, so the first INIT takes index 0 and T = tag_check x 2^11:
+
+======= ======================== ==========================
+EPOCH   tag_check of first INIT  T of first INIT
+======= ======================== ==========================
+0       0x00001 (G[18:0] is 0)   0x00000800
+1       0x10001                  0x08000800
+2       0x20002                  0x10001000
+3       0x30003                  0x18001800
+======= ======================== ==========================
+
+After ``cfg_rst_n`` and ``rst_n`` together, EPOCH and G are 0 as after power-up. Both
+keys are cleared and invalid, so no INIT is answered (``init_no_key``) and no
+COOKIE-ECHO accepted (``echo_bad_key``) until software writes a key and a snapshot
+has brought it to the ``clk`` domain. If software writes again a key that it used
+before and the traffic is the same, the tags repeat those issued after the previous
+power-up or ``cfg_rst_n``. We accept this. Every register of the slice is reset by
+one of the two resets, as the four-state reset check requires, and the slice has no
+source of randomness, so nothing that could tell the two runs apart survives both
+resets but what software writes. Software must therefore write a key after
+``cfg_rst_n`` that it has not used before, which also makes every cookie issued
+under the old key invalid. The same applies to ``cfg_rst_n`` alone, because EPOCH
+starts again from 0 and a later ``rst_n`` can then repeat an earlier epoch.
 
 Answer times
 ~~~~~~~~~~~~
@@ -519,7 +582,8 @@ interface document.
    * - configuration snapshot
      - ``cfg_clk`` to ``clk``
      - toggle handshake with qualified data (keys, valid bits, control, times,
-       INIT-ACK fields, threshold), launched after each change and after each reset
+       INIT-ACK fields, threshold, EPOCH), launched after each change and after each
+       reset
    * - snapshot request
      - ``clk`` to ``cfg_clk``
      - toggle, raised by the ``clk`` side after ``rst_n``
@@ -531,7 +595,9 @@ interface document.
      - two-flop synchronizers, also giving STATUS bit 0
 
 A snapshot's data sits in a launch register that changes only while the handshake is
-idle, at least one source cycle before the request toggles. Each crossing path is
+idle, at least one source cycle before the request toggles. EPOCH changes only while
+``rst_n``, seen in ``cfg_clk``, holds the ``cfg_clk`` end of the crossing in reset,
+and the ``clk`` end has been in reset since before that. Each crossing path is
 bounded by a maximum delay of 1 ns, less than one ``clk`` period, so the data has
 settled at the receiving register at least one ``clk`` period before the third
 synchronizer flop shows the toggle. These paths are excluded from the normal
@@ -738,6 +804,24 @@ are printed as ``FIGURE name value``.
    * - ``+test=sweep``
      - PENDING, ECHOED and idle OPEN records freed inside their windows, touches, a
        sweep inside a server INIT-ACK's window.
+   * - ``+test=resetepoch``
+     - ``rst_n`` alone, twice, under one key that is not written again. EPOCH reads
+       0, 1 and 2. With a key whose halves are equal, the first INIT after both
+       resets and after each ``rst_n`` gets T = 0x00000800, 0x08000800 and
+       0x10001000. With a key whose halves differ, written once, the first T after
+       each ``rst_n`` differs from the first before it. An association opened first after both
+       resets (index 0) and again from the same client after ``rst_n`` (index 0
+       again) gets a different T and server-side tag, and the server's SHUTDOWN-ACK
+       with the old server-side tag is answered with a SHUTDOWN-COMPLETE (T bit) and
+       does not reach the client.
+   * - ``+test=resetboth``
+     - both resets together in mid-traffic at the minimum length. EPOCH reads 0 and
+       STATUS bits 2 and 3 read 0, INITs are dropped as ``init_no_key`` and
+       COOKIE-ECHOs as ``echo_bad_key`` until a key is written, and with the same
+       equal-halves key written again the first INIT gets T = 0x00000800, as after
+       power-up. ``cfg_rst_n`` alone sets EPOCH to 0 and the next ``rst_n`` makes
+       it 1 (first T 0x08000800 with an equal-halves key). An ``rst_n`` that begins
+       inside ``cfg_rst_n`` and ends after it leaves EPOCH at 0.
 
 Beyond the testbench, ``make model`` runs the two Murphi models, and the project's
 own scripts run a scan shift simulation through every chain, a short four-state
