@@ -35,7 +35,7 @@ counterexamples:
 	$(CHECK) handshake.m $(BUILD) no_orphan_reply fail $(HANDSHAKE_ONE) RULE_ORPHAN_SHUTDOWN_ACK=false
 	$(CHECK) handshake.m $(BUILD) no_echo_once fail $(HANDSHAKE_ONE) ECHO_ONCE_PER_ATTEMPT=false
 	$(CHECK) handshake.m $(BUILD) no_release_wait fail $(HANDSHAKE_ONE) RELEASE_AFTER_ECHO=false
-	$(CHECK) handshake.m $(BUILD) no_attempt_on_reset fail $(HANDSHAKE_RESET) KEEP_ATTEMPT_ON_RESET=false
+	$(CHECK) handshake.m $(BUILD) no_new_tags_after_reset fail $(HANDSHAKE_RESET) NEW_TAGS_AFTER_RESET=false
 	$(CHECK) pipeline.m $(BUILD) no_limit_all fail RULE_LIMIT_ALL=false
 	$(CHECK) pipeline.m $(BUILD) no_keep_written fail RULE_KEEP_WRITTEN=false
 	$(CHECK) pipeline.m $(BUILD) no_release_after_echo fail RULE_RELEASE_AFTER_ECHO=false

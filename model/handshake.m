@@ -22,11 +22,11 @@ const
   RULE_ORPHAN_SHUTDOWN_ACK: true; -- SHUTDOWN-ACK without record gets SHUTDOWN-COMPLETE(T)
   ECHO_ONCE_PER_ATTEMPT: true;    -- a server INIT-ACK is accepted only in PENDING
   RELEASE_AFTER_ECHO: true;       -- held packets wait until the COOKIE-ECHO has left
-  KEEP_ATTEMPT_ON_RESET: true;    -- the attempt number survives a clk domain reset
+  NEW_TAGS_AFTER_RESET: true;     -- the reset epoch makes tags after a clk domain reset new
 
 type
   ClientId: 0..3;         -- 1 client A, 2 client B, 3 attacker
-  TagCheck: 0..2;         -- slice tag T of the index (client A gets 1, B gets 2)
+  TagCheck: 0..2*RESETS+2;  -- slice tag T of the index, client c gets c + 2 x epoch
   Attempt: 0..3;
   STag: 0..NSTAG;
   Seq: 0..2;
@@ -107,6 +107,7 @@ var
   old_live: boolean;      -- cookies signed before the reset are still within their lifetime
   writing: boolean;
   resets: 0..RESETS;
+  epoch: 0..RESETS;       -- cfg_clk domain, kept through a clk domain reset
   keywrites: 0..KEY_WRITES;
   switched: boolean;
   a_lost: boolean;        -- client A lost its association to a reset
@@ -413,7 +414,7 @@ begin
       g.kind := M_INIT_ACK;
       g.peer := m.peer;
       g.path := m.path;
-      g.tc := m.peer;
+      g.tc := m.peer + 2 * epoch;
       g.kslot := active;
       g.kval := keys[active].val;
       g.old := false;
@@ -797,6 +798,7 @@ begin
   old_live := false;
   writing := false;
   resets := 0;
+  epoch := 0;
   keywrites := 0;
   switched := false;
   a_lost := false;
@@ -945,6 +947,17 @@ end;
 rule "sweep frees a stale handshake"
      (rec.st = R_PENDING | (RULE_SWEEP_ECHOED & rec.st = R_ECHOED))
      & rec.client != 3 & client[rec.client].st = C_DONE ==>
+begin
+  free_record();
+end;
+
+-- A client that starts again after a reset gets a tag of the new epoch. With one index
+-- in the model that tag names the record of its old association, where the slice would
+-- give it another free index. The sweep may therefore free a record of an older epoch
+-- as soon as its client has moved on, as the idle or pending timeout would.
+rule "sweep frees a record of an older epoch"
+     rec.st != R_FREE & rec.client != 3 & (rec.tc - 1) / 2 < epoch
+     & (isundefined(client[rec.client].tc) | client[rec.client].tc != rec.tc) ==>
 begin
   free_record();
 end;
@@ -1124,7 +1137,8 @@ begin
   end;
   piped := 0;
   free_record();
-  if !KEEP_ATTEMPT_ON_RESET then rec.att := 0; end;
+  rec.att := 0;
+  if NEW_TAGS_AFTER_RESET then epoch := epoch + 1; end;
 end;
 
 rule "configuration copy after reset" copy_pending ==>

@@ -49,6 +49,7 @@ COUNTER_NAMES = [
 REG_ID = 0x000
 REG_CONTROL = 0x001
 REG_STATUS = 0x002
+REG_EPOCH = 0x003
 REG_KEY0 = 0x004
 REG_KEY1 = 0x008
 REG_LIFETIME = 0x010
@@ -179,6 +180,16 @@ def key_from_words(words):
     return sum((word & MASK32) << (32 * index) for index, word in enumerate(words))
 
 
+def key_fold(key):
+    """k0 XOR k1, what a snapshot XORs into the tag register G."""
+    return (key & MASK64) ^ (key >> 64)
+
+
+def epoch_word(epoch):
+    """The reset epoch four times over, XORed into G by the first snapshot after rst_n."""
+    return epoch * 0x0001000100010001
+
+
 def cookie_message(tag, peer_tag, os, mis, itsn, window, ts_word, handle):
     return (tag.to_bytes(4, "big") + peer_tag.to_bytes(4, "big") + os.to_bytes(2, "big")
             + mis.to_bytes(2, "big") + itsn.to_bytes(4, "big") + window.to_bytes(4, "big")
@@ -305,6 +316,7 @@ class SliceModel:
         self.keys = [0, 0]
         self.key_words = [[0] * 4, [0] * 4]
         self.key_valid = [False, False]
+        self.epoch = 0
         self.counters = [0] * 16
         self.uncertain = {BANK_STEAL}
         self.outputs = []
@@ -320,11 +332,40 @@ class SliceModel:
     def now(self):
         return (self.lo, self.hi)
 
+    # RESETS
+    def reset(self, clk_domain=True, cfg_domain=False):
+        """rst_n, cfg_rst_n or both, each at least the minimum length."""
+        if cfg_domain:
+            self.registers = dict(REGISTER_RESET)
+            self.keys = [0, 0]
+            self.key_words = [[0] * 4, [0] * 4]
+            self.key_valid = [False, False]
+            self.epoch = 0
+        elif clk_domain:
+            self.epoch = (self.epoch + 1) & 0xFFFF
+        if clk_domain:
+            self.clk_reset()
+            return
+        # The clk domain takes the reset values with the snapshot that follows.
+        self.advance(80, 160)
+        shift = self._tick_shift()
+        self.tick_segments.append((self.lo, self.hi, shift))
+        self.min_shift = min(self.min_shift, shift)
+        self.sweep_since = self.now()
+        self.config_at = self.now()
+        self.keys_lost_at = self.now()
+
+    def _keys_lost_check(self):
+        if self.keys_lost_at is not None and self.lo - self.keys_lost_at[0] < 300:
+            raise Race("the clk domain may still hold the keys from before cfg_rst_n")
+
     def clk_reset(self):
         self.records = [Record(index) for index in range(self.records_count)]
         self.pointer = 0
-        self.entropy = 0
+        # G as the first snapshot after the reset leaves it
+        self.entropy = epoch_word(self.epoch) ^ key_fold(self.keys[self.registers[REG_CONTROL] & 1])
         self.entropy_known = True
+        self.keys_lost_at = None
         self.counters = [0] * 16
         self.uncertain = {BANK_STEAL}
         self.lo = 0
@@ -371,10 +412,6 @@ class SliceModel:
             self.key_valid[index] = word == 3
         elif address in REGISTER_BITS:
             self.registers[address] = value & REGISTER_BITS[address]
-            if address == REG_CONTROL:
-                active = self.keys[value & 1]
-                if (active & MASK64) != (active >> 64):
-                    self.entropy_known = False
             if address == REG_TICK_SHIFT:
                 shift = self._tick_shift()
                 self.tick_segments.append((self.lo, self.hi, shift))
@@ -385,6 +422,11 @@ class SliceModel:
             self.counters[address - REG_COUNT] = 0
             if address - REG_COUNT != BANK_STEAL:
                 self.uncertain.discard(address - REG_COUNT)
+        # Every other write sends a snapshot, which XORs the active key's halves into G,
+        # and how many snapshots a run of writes makes depends on timing.
+        if not REG_COUNT <= address < REG_COUNT + 16:
+            if key_fold(self.keys[self.registers[REG_CONTROL] & 1]):
+                self.entropy_known = False
         self.config_at = self.now()
 
     def read_register(self, address):
@@ -395,6 +437,8 @@ class SliceModel:
         if address == REG_STATUS:
             value = (self.key_valid[0] << 2) | (self.key_valid[1] << 3)
             return value, 0x1D
+        if address == REG_EPOCH:
+            return self.epoch, MASK32
         if address in REGISTER_BITS:
             return self.registers[address], MASK32
         if REG_COUNT <= address < REG_COUNT + 16:
@@ -733,10 +777,11 @@ class SliceModel:
         self.consumed_beats += beats
         index_key = self.registers[REG_CONTROL] & 1
         if not self.key_valid[index_key]:
+            self._keys_lost_check()
             self.count(INIT_NO_KEY)
             return
-        if self.lo - self.config_at[0] < 300 and self.config_at != (0, 0):
-            raise Race("INIT too close to a register write for the snapshot to have arrived")
+        if self.lo - self.config_at[0] < 300:
+            raise Race("INIT too close to a register write or reset for the snapshot to arrive")
         threshold = self.registers[REG_BACKLOG_THRESHOLD]
         if threshold == 0:
             self.count(INIT_BUSY)
@@ -805,10 +850,11 @@ class SliceModel:
         mac = int.from_bytes(cookie[20:28], "little")
         key_index = ts_word >> 31
         if not self.key_valid[key_index]:
+            self._keys_lost_check()
             self.count(ECHO_BAD_KEY)
             return
-        if self.lo - self.config_at[0] < 300 and self.config_at != (0, 0):
-            raise Race("COOKIE-ECHO too close to a register write for the snapshot to have arrived")
+        if self.lo - self.config_at[0] < 300:
+            raise Race("COOKIE-ECHO too close to a write or reset for the snapshot to arrive")
         lifetime = self.registers[REG_LIFETIME]
         now_low, now_high = self._timestamp()
         stamp = ts_word & 0x7FFFFFFF

@@ -14,6 +14,14 @@ def check(name, got, want):
         print("ok   %s" % name)
 
 
+def raises_race(model, packet, user):
+    try:
+        model.ingress(packet, user)
+    except m.Race:
+        return True
+    return False
+
+
 def hexes(value):
     return hex(value) if isinstance(value, int) else value
 
@@ -189,12 +197,60 @@ check("record ECHOED with S2", (model.record_of(tag2).state, hex(model.record_of
 # A SECOND INIT TOO SOON IS REFUSED BY THE MODEL
 model.advance(800)
 model.ingress(init, user)
-raised = False
-try:
+check("race on back-to-back INITs", raises_race(model, init, user), True)
+
+# TAGS ACROSS RESETS
+# With a key whose halves are equal the first tag of each epoch follows from EPOCH.
+def first_tag(model):
+    model.advance(800)
     model.ingress(init, user)
-except m.Race:
-    raised = True
-check("race on back-to-back INITs", raised, True)
+    replies = model.take_outputs()
+    return hex(m.be32(replies[0].data, 16)) if replies else None
+
+
+def write_signing_key(model, words):
+    model.write_register(m.REG_CONTROL, 0)
+    for word, value in enumerate(words):
+        model.write_register(m.REG_KEY1 + word, value)
+    model.write_register(m.REG_CONTROL, 1)
+
+
+equal_halves = [0x5A17C0DE, 0x0BADF00D, 0x5A17C0DE, 0x0BADF00D]
+model = m.SliceModel()
+write_signing_key(model, equal_halves)
+check("EPOCH after power-up", model.read_register(m.REG_EPOCH), (0, m.MASK32))
+check("first tag, epoch 0", first_tag(model), hex(0x00000800))
+model.reset()
+check("EPOCH after rst_n", model.read_register(m.REG_EPOCH)[0], 1)
+check("first tag, epoch 1", first_tag(model), hex(0x08000800))
+model.reset()
+check("first tag, epoch 2", first_tag(model), hex(0x10001000))
+model.reset()
+check("race on an INIT before the snapshot after rst_n", raises_race(model, init, user), True)
+model.reset(cfg_domain=True)
+check("EPOCH after both resets", model.read_register(m.REG_EPOCH)[0], 0)
+model.advance(800)
+model.ingress(init, user)
+check("INIT without a key after both resets", (model.take_outputs(), model.counters[m.INIT_NO_KEY]),
+      ([], 1))
+write_signing_key(model, equal_halves)
+check("same key again after both resets repeats the first tag", first_tag(model), hex(0x00000800))
+model.reset(clk_domain=False, cfg_domain=True)
+check("EPOCH after cfg_rst_n", model.read_register(m.REG_EPOCH)[0], 0)
+write_signing_key(model, equal_halves)
+model.reset()
+check("first tag after cfg_rst_n, then rst_n", first_tag(model), hex(0x08000800))
+
+# With halves that differ, G after rst_n is k0 XOR k1 XOR the epoch word.
+unequal = [0x01234567, 0x89ABCDEF, 0x76543210, 0xFEDCBA98]
+model = m.SliceModel()
+write_signing_key(model, unequal)
+model.advance(800)
+check("race on tags after writes under a key whose halves differ", raises_race(model, init, user),
+      True)
+model.reset()
+fold = m.key_fold(m.key_from_words(unequal)) ^ m.epoch_word(1)
+check("first tag after rst_n, halves differ", first_tag(model), hex((fold & 0x7FFFF) << 11))
 
 if failures:
     print("%d checks failed" % len(failures))

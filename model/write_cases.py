@@ -1015,6 +1015,7 @@ def case_regs():
     for address in sorted(m.REGISTER_RESET):
         case.read(address)
     case.read(m.REG_STATUS)
+    case.read(m.REG_EPOCH)
     case.read_counters()
     for address, bits in sorted(m.REGISTER_BITS.items()):
         if address in (m.REG_CONTROL, m.REG_TICK_SHIFT):
@@ -1023,7 +1024,9 @@ def case_regs():
         case.read(address)
         case.write(address, m.REGISTER_RESET[address])
         case.read(address)
-    for address in (0x003, 0x00C, 0x00F, 0x017, 0x01F, 0x030, 0x200, 0x3FF):
+    case.write(m.REG_EPOCH, 0xFFFFFFFF)
+    case.read(m.REG_EPOCH)
+    for address in (0x00C, 0x00F, 0x017, 0x01F, 0x030, 0x200, 0x3FF):
         case.write(address, 0xFFFFFFFF)
         case.read(address)
 
