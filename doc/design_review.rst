@@ -230,9 +230,8 @@ Second group
 Found by the protocol models
 ----------------------------
 
-The Murphi models (``make model``) found two more cases. S7 is fixed in the
-specification, the reference model and the RTL. The fix of S8 is specified, and the
-row stays open until the RTL carries it.
+The Murphi models (``make model``) found two more cases. Both are fixed in the
+specification, the reference model and the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -266,12 +265,13 @@ row stays open until the RTL carries it.
        association can then reach a new client, and a server still holding the old
        association discards the new handshake.
      - moderate
-     - Open. A 16-bit reset epoch in the ``cfg_clk`` domain, cleared only by
+     - A 16-bit reset epoch in the ``cfg_clk`` domain, cleared only by
        ``cfg_rst_n`` and advanced by each ``rst_n``, travels in the configuration
        snapshot. The first snapshot after ``rst_n`` XORs it, four times repeated,
        into the tag register G, so every tag drawn before the epoch's first MAC
        differs from the previous epoch's and the MACs make the later ones unrelated.
        Both resets together leave no state, so software writes an unused key after
        ``cfg_rst_n``.
-     - ``resetepoch``, ``resetboth``, ``make model`` (handshake_reset, and its
-       counterexample with NEW_TAGS_AFTER_RESET off)
+     - ``resetepoch``, ``resetboth`` (specified, not yet in the testbench),
+       ``make model`` (handshake_reset, and its counterexample with
+       NEW_TAGS_AFTER_RESET off)

@@ -200,12 +200,23 @@ module cookie_engine
   // TAG BITS
   // G gives 19 bits to each accepted INIT and rotates. It is stirred with v1 ^ v3 of
   // every finished sign MAC and with k0 ^ k1 of the active key at every snapshot, so
-  // the tags cannot be predicted from the slice's packets without the key.
+  // the tags cannot be predicted from the slice's packets without the key. The first
+  // snapshot after rst_n, which arrives while cfg_ready is still low, also brings the
+  // reset epoch, repeated every 16 bits so that every 19-bit field an INIT takes
+  // differs from the previous epoch's.
+  logic [63:0] snapshot_mix;
+
+  always_comb begin
+    snapshot_mix = cfg.active_key ? cfg.key1[63:0] ^ cfg.key1[127:64] : cfg.key0[63:0] ^ cfg.key0[127:64];
+    if (!cfg.cfg_ready)
+      snapshot_mix = snapshot_mix ^ {4{cfg.epoch}};
+  end
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
       tag_bits_q <= '0;
     end else begin
-      tag_bits_q <= (init_accept ? {tag_bits_q[44:0], tag_bits_q[63:45]} : tag_bits_q) ^ (sign_done ? sign_mix : '0) ^ (cfg_update ? (cfg.active_key ? cfg.key1[63:0] ^ cfg.key1[127:64] : cfg.key0[63:0] ^ cfg.key0[127:64]) : '0);
+      tag_bits_q <= (init_accept ? {tag_bits_q[44:0], tag_bits_q[63:45]} : tag_bits_q) ^ (sign_done ? sign_mix : '0) ^ (cfg_update ? snapshot_mix : '0);
     end
   end
 

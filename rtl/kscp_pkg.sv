@@ -116,6 +116,7 @@ package kscp_pkg;
     logic [15:0]  initack_os;
     logic [15:0]  initack_mis;
     logic [9:0]   backlog_threshold;
+    logic [15:0]  epoch;              // rst_n count since cfg_rst_n
     logic         cfg_ready;          // first copy arrived since rst_n
   } cfg_t;
 

@@ -27,6 +27,7 @@ module reg_port
   localparam logic [9:0] A_ID         = 10'h000;
   localparam logic [9:0] A_CONTROL    = 10'h001;
   localparam logic [9:0] A_STATUS     = 10'h002;
+  localparam logic [9:0] A_EPOCH      = 10'h003;
   localparam logic [9:0] A_LIFETIME   = 10'h010;
   localparam logic [9:0] A_PENDING    = 10'h011;
   localparam logic [9:0] A_IDLE       = 10'h012;
@@ -60,6 +61,19 @@ module reg_port
 
   assign link_rst_cfg = cfg_rst || clk_rst_seen;
   assign link_rst_clk = rst || cfg_rst_seen;
+
+  // RESET EPOCH
+  // The flag resets to 1, so an rst_n that overlaps cfg_rst_n is not counted. The count
+  // changes only while clk_rst_seen holds both ends of the snapshot crossing in reset.
+  logic clk_rst_seen_q;
+  logic epoch_step;
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) clk_rst_seen_q <= 1'b1;
+    else         clk_rst_seen_q <= clk_rst_seen;
+  end
+
+  assign epoch_step = clk_rst_seen && !clk_rst_seen_q;
 
   // CONFIGURATION REGISTERS
   cfg_t settings;       // cfg_ready unused on this side
@@ -144,6 +158,7 @@ module reg_port
       A_ID:         local_data = ID_VALUE;
       A_CONTROL:    local_data = {31'd0, settings.active_key};
       A_STATUS:     local_data = {27'd0, no_clk_q, settings.key_valid, copied_q, clk_rst_seen};
+      A_EPOCH:      local_data = {16'd0, settings.epoch};
       A_LIFETIME:   local_data = {1'b0, settings.lifetime};
       A_PENDING:    local_data = {1'b0, settings.pending_timeout};
       A_IDLE:       local_data = {1'b0, settings.idle_timeout};
@@ -204,30 +219,34 @@ module reg_port
       settings.initack_os        <= 16'd10;
       settings.initack_mis       <= 16'd10;
       settings.backlog_threshold <= 10'd384;
-    end else if (config_write) begin
-      if (is_key) begin
-        for (int word = 0; word < 4; word++) begin
-          if (key_word == 2'(word) && key_select)
-            settings.key1[32*word +: 32] <= cfg_wdata;
-          if (key_word == 2'(word) && !key_select)
-            settings.key0[32*word +: 32] <= cfg_wdata;
+    end else begin
+      if (epoch_step)
+        settings.epoch <= settings.epoch + 16'd1;
+      if (config_write) begin
+        if (is_key) begin
+          for (int word = 0; word < 4; word++) begin
+            if (key_word == 2'(word) && key_select)
+              settings.key1[32*word +: 32] <= cfg_wdata;
+            if (key_word == 2'(word) && !key_select)
+              settings.key0[32*word +: 32] <= cfg_wdata;
+          end
+          if (key_select)
+            settings.key_valid[1] <= key_last_word;
+          else
+            settings.key_valid[0] <= key_last_word;
         end
-        if (key_select)
-          settings.key_valid[1] <= key_last_word;
-        else
-          settings.key_valid[0] <= key_last_word;
+        case (cfg_addr)
+          A_CONTROL:    settings.active_key        <= cfg_wdata[0];
+          A_LIFETIME:   settings.lifetime          <= cfg_wdata[30:0];
+          A_PENDING:    settings.pending_timeout   <= cfg_wdata[30:0];
+          A_IDLE:       settings.idle_timeout      <= cfg_wdata[30:0];
+          A_TICK_SHIFT: settings.tick_shift        <= cfg_wdata[4:0];
+          A_ARWND:      settings.initack_arwnd     <= cfg_wdata;
+          A_STREAMS:    {settings.initack_os, settings.initack_mis} <= cfg_wdata;
+          A_BACKLOG:    settings.backlog_threshold <= cfg_wdata[9:0];
+          default: ;
+        endcase
       end
-      case (cfg_addr)
-        A_CONTROL:    settings.active_key        <= cfg_wdata[0];
-        A_LIFETIME:   settings.lifetime          <= cfg_wdata[30:0];
-        A_PENDING:    settings.pending_timeout   <= cfg_wdata[30:0];
-        A_IDLE:       settings.idle_timeout      <= cfg_wdata[30:0];
-        A_TICK_SHIFT: settings.tick_shift        <= cfg_wdata[4:0];
-        A_ARWND:      settings.initack_arwnd     <= cfg_wdata;
-        A_STREAMS:    {settings.initack_os, settings.initack_mis} <= cfg_wdata;
-        A_BACKLOG:    settings.backlog_threshold <= cfg_wdata[9:0];
-        default: ;
-      endcase
     end
   end
 

@@ -78,7 +78,9 @@ module tb_reg_port;
     expect_read(10'h010, 32'd1000, '1);
     expect_read(10'h015, 32'h000A000A, '1);
     expect_read(10'h002, 32'h02, 32'h1F);
-    check(cfg.cfg_ready && cfg.lifetime == 31'd1000 && cfg.key_valid == 2'b00, "first copy");
+    expect_read(10'h003, 32'd0, '1);
+    check(cfg.cfg_ready && cfg.lifetime == 31'd1000 && cfg.key_valid == 2'b00 && cfg.epoch == 16'd0,
+          "first copy");
 
     // key 0: valid only after word 3, cleared by any other word
     write(10'h004, 32'h03020100);
@@ -125,19 +127,49 @@ module tb_reg_port;
     check(r == 32'd0 && c <= 3, "counter read during clk reset answered at once");
     expect_read(10'h002, 32'h11, 32'h11);
     expect_read(10'h002, 32'h01, 32'h11);
+    expect_read(10'h003, 32'd1, '1);
     rst_n_pin = 1'b1;
     #1000000;
-    check(cfg.cfg_ready && cfg.key_valid == 2'b01 && cfg.tick_shift == 5'd4, "copy after rst_n");
+    check(cfg.cfg_ready && cfg.key_valid == 2'b01 && cfg.tick_shift == 5'd4 && cfg.epoch == 16'd1,
+          "copy after rst_n");
     expect_read(10'h002, 32'h06, 32'h1F);
     expect_read(10'h02F, 32'd0, '1);
+
+    // epoch: one step per rst_n, a write leaves it alone
+    rst_n_pin = 1'b0;
+    #100000;
+    rst_n_pin = 1'b1;
+    #1000000;
+    write(10'h003, 32'hFFFFFFFF);
+    expect_read(10'h003, 32'd2, '1);
+    #1000000;
+    check(cfg.epoch == 16'd2, "epoch 2 in clk domain");
 
     // cfg_rst_n alone: registers back to reset values, sent to clk
     cfg_rst_n_pin = 1'b0;
     #200000;
     cfg_rst_n_pin = 1'b1;
     #1000000;
-    check(cfg.cfg_ready && cfg.key_valid == 2'b00 && cfg.tick_shift == 5'd16 && !cfg.active_key,
-          "reset values after cfg_rst_n");
+    check(cfg.cfg_ready && cfg.key_valid == 2'b00 && cfg.tick_shift == 5'd16 && !cfg.active_key &&
+          cfg.epoch == 16'd0, "reset values after cfg_rst_n");
+    expect_read(10'h003, 32'd0, '1);
+
+    // rst_n alone after cfg_rst_n counts again, one that overlaps cfg_rst_n does not
+    rst_n_pin = 1'b0;
+    #100000;
+    rst_n_pin = 1'b1;
+    #1000000;
+    expect_read(10'h003, 32'd1, '1);
+    rst_n_pin = 1'b0;
+    #30000;
+    cfg_rst_n_pin = 1'b0;
+    #100000;
+    cfg_rst_n_pin = 1'b1;
+    #50000;
+    rst_n_pin = 1'b1;
+    #1000000;
+    expect_read(10'h003, 32'd0, '1);
+    check(cfg.cfg_ready && cfg.epoch == 16'd0, "epoch 0 after overlapping resets");
 
     $display("reg_port: %0d errors", errors);
     if (errors == 0) $display("PASS tb_reg_port");
