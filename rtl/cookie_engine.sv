@@ -215,7 +215,7 @@ module cookie_engine
   always_ff @(posedge clk) begin
     if (reset_q) begin
       tag_bits_q <= '0;
-    end else begin
+    end else if (init_accept || sign_done || cfg_update) begin
       tag_bits_q <= (init_accept ? {tag_bits_q[44:0], tag_bits_q[63:45]} : tag_bits_q) ^ (sign_done ? sign_mix : '0) ^ (cfg_update ? snapshot_mix : '0);
     end
   end
