@@ -49,6 +49,7 @@ ci-early: ci-flow
 ci-floorplan: ci-flow
 	$(MAKE) check-floorplan REVISION=a
 	$(MAKE) check-floorplan-bad-input
+	$(MAKE) check-scan-en-bad-input REVISION=a
 	$(MAKE) check-bad-inputs
 
 # SIGN-OFF

@@ -135,6 +135,14 @@ check-floorplan-bad-input:
 	grep 'FAIL pin sides: s_axis_tvalid is on the north edge' $(FLOW_BUILD)/check_floorplan_bad_input.log
 	grep 'FAIL orientation: u_egress.g_macro' $(FLOW_BUILD)/check_floorplan_bad_input.log
 
+# SCAN-ENABLE REPORT
+# Seen to stop on the placed database of this revision under a limit that the tree misses.
+.PHONY: check-scan-en-bad-input
+check-scan-en-bad-input: $(FLOW_BUILD)/place.def
+	@mkdir -p $(FLOW_BUILD)
+	! $(call run_layout,run RUN_SCRIPT=$(abspath tests/cases/scan_en_tight.tcl) RUN_LOG_NAME_STEM=scan_en_tight SCAN_EN_SCRIPT=$(abspath flow/scan_en_report.tcl) SCAN_EN_REPORT=$(abspath $(FLOW_BUILD))/scan_en_tight.rpt) > $(FLOW_BUILD)/scan_en_tight.log 2>&1
+	grep 'over the limit' $(FLOW_BUILD)/scan_en_tight.rpt
+
 # ECO
 # make eco REVISION=a [ECO_EDITS=eco/NAME.tcl] [ECO_DESIGN=1] [ECO_REPAIR=1]: one round on the final
 # database, written as build/REVISION/eco.* beside it.

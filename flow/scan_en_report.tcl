@@ -1,6 +1,7 @@
 # SCAN-ENABLE TREE
 # Worst slew on every pin of the scan_en tree, judged with the case analysis of
-# scan_en lifted, written to SCAN_EN_REPORT. A pin over its limit ends the stage.
+# scan_en lifted, written to SCAN_EN_REPORT. A pin over the limit ends the stage.
+# SCAN_EN_SLEW_LIMIT, in ps, replaces the library's limit for the check of the check.
 set block [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
 set pins {}
@@ -17,6 +18,7 @@ while {[llength $queue]} {
   }
 }
 set limit [sta::max_slew_check_limit]
+if {[info exists ::env(SCAN_EN_SLEW_LIMIT)]} { set limit $::env(SCAN_EN_SLEW_LIMIT) }
 set worst ""
 set worst_slew 0
 set over 0
