@@ -39,8 +39,10 @@ run_equivalence = rm -rf $3 && mkdir -p $3/in && \
 	status=$$?; tail -5 $3/eqcheck.log; exit $$status
 
 # HAND-OFF
-# $(call run_handoff,ODB,DIR,NAME,CORNER): Liberty and SPEF of one corner, and at SS the
-# abstract LEF and the netlist.
-run_handoff = HANDOFF_ODB=$1 HANDOFF_DIR=$2 HANDOFF_NAME=$3 HANDOFF_CORNER=$4 \
-	$(LAYOUT_TOOL) -threads $(TOOL_THREADS) -exit flow/handoff.tcl > $2/$3.$4.log 2>&1 \
-	|| { tail -20 $2/$3.$4.log; exit 1; }
+# $(call run_handoff,ODB,DIR,WORK,NAME,CORNER,MODE): one session of flow/handoff.tcl,
+# logged in WORK. A func session's timing model then gets the derates that laypnr
+# leaves off its clock-to-output arcs (model_derates.py).
+run_handoff = HANDOFF_ODB=$1 HANDOFF_DIR=$2 HANDOFF_WORK=$3 HANDOFF_NAME=$4 HANDOFF_CORNER=$5 HANDOFF_MODE=$6 \
+	$(LAYOUT_TOOL) -threads $(TOOL_THREADS) -exit flow/handoff.tcl > $3/$4.$6.$5.log 2>&1 \
+	$(if $(filter func,$6),&& python3 tools/model_derates.py $2/$4.$5.lib --sdc constraints/$6.sdc >> $3/$4.$6.$5.log 2>&1) \
+	|| { tail -20 $3/$4.$6.$5.log; exit 1; }
