@@ -142,13 +142,20 @@ eco: $(FLOW_BUILD)/final.def
 	for view in odb def v sdc; do cp $(FLOW_RESULTS)/7_eco.$$view $(FLOW_BUILD)/eco.$$view; done
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, Liberty and SPEF for each corner, netlist and constraints.
+# GDS, abstract LEF, Liberty and SPEF for each corner, the netlists and the constraints
+# of each mode and corner, from the final database. Each corner's func session writes
+# the SPEF that its shift session reads. The GDS is copied last, so that it marks a
+# complete set.
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
+HANDOFF_WORK = $(FLOW_BUILD)/handoff_work
 HANDOFF_NAME = kuskokwim_scp_$(REVISION)
+HANDOFF_CORNERS = SS TT FF
 .PHONY: handoff
-handoff: $(HANDOFF_DIR)/$(HANDOFF_NAME).lef
-$(HANDOFF_DIR)/$(HANDOFF_NAME).lef: $(FLOW_BUILD)/final.def flow/handoff.tcl constraints/func.sdc
-	@mkdir -p $(HANDOFF_DIR)
-	$(foreach corner,SS TT FF,$(call run_handoff,$(FLOW_BUILD)/final.odb,$(HANDOFF_DIR),$(HANDOFF_NAME),$(corner)) &&) true
-	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/$(HANDOFF_NAME).gds
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+handoff: $(HANDOFF_DIR)/$(HANDOFF_NAME).gds
+
+$(HANDOFF_DIR)/$(HANDOFF_NAME).gds: $(FLOW_BUILD)/final.def flow/handoff.tcl constraints/func.sdc constraints/shift.sdc
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,\
+		$(call run_handoff,$(FLOW_BUILD)/final.odb,$(HANDOFF_DIR),$(HANDOFF_WORK),$(HANDOFF_NAME),$(corner),$(mode)) &&)) true
+	cp $(FLOW_BUILD)/final.gds $@
