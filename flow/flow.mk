@@ -143,15 +143,16 @@ eco: $(FLOW_BUILD)/final.def
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty and SPEF for each corner, the netlists and the constraints
-# of each mode and corner, from the final database. Each corner's func session writes
-# the SPEF that its shift session reads. The GDS is copied last, so that it marks a
-# complete set.
+# of each mode and corner, from the final database, then read back in fresh sessions.
+# Each corner's func session writes the SPEF that its shift session reads. The GDS is
+# copied last, so that it marks a complete set.
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
 HANDOFF_WORK = $(FLOW_BUILD)/handoff_work
 HANDOFF_NAME = kuskokwim_scp_$(REVISION)
 HANDOFF_CORNERS = SS TT FF
-.PHONY: handoff
-handoff: $(HANDOFF_DIR)/$(HANDOFF_NAME).gds
+HANDOFF_STA ?= sta
+.PHONY: handoff handoff-check handoff-check-bad-input
+handoff: handoff-check
 
 $(HANDOFF_DIR)/$(HANDOFF_NAME).gds: $(FLOW_BUILD)/final.def flow/handoff.tcl constraints/func.sdc constraints/shift.sdc
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
@@ -159,3 +160,28 @@ $(HANDOFF_DIR)/$(HANDOFF_NAME).gds: $(FLOW_BUILD)/final.def flow/handoff.tcl con
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,\
 		$(call run_handoff,$(FLOW_BUILD)/final.odb,$(HANDOFF_DIR),$(HANDOFF_WORK),$(HANDOFF_NAME),$(corner),$(mode)) &&)) true
 	cp $(FLOW_BUILD)/final.gds $@
+
+# The LEF and GDS against the final DEF, the netlists and Liberty against the LEF, and
+# the SS Liberty against the flat block with its SPEF on named port paths.
+handoff-check: $(HANDOFF_DIR)/$(HANDOFF_NAME).gds
+	READBACK_STA=$(HANDOFF_STA) python3 scripts/handoff_readback.py $(HANDOFF_DIR) $(HANDOFF_NAME) \
+		$(FLOW_BUILD)/final.def --work $(HANDOFF_WORK)/readback
+
+# The check seen to refuse views with a fault planted in each part: a pin of the LEF on
+# the wrong layer, a supply port of the LVS netlist with the wrong direction, and the FF
+# Liberty in place of the SS one.
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+handoff-check-bad-input: $(HANDOFF_DIR)/$(HANDOFF_NAME).gds
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views
+	for view in $(HANDOFF_DIR)/*; do ln -s $$(realpath $$view) $(HANDOFF_BAD)/views/; done
+	rm $(HANDOFF_BAD)/views/$(HANDOFF_NAME).{lef,pg.v,SS.lib}
+	sed '/^  PIN s_axis_tdata\[5\]$$/,/^  END s_axis_tdata\[5\]$$/ s/LAYER M[0-9]/LAYER M2/' \
+		$(HANDOFF_DIR)/$(HANDOFF_NAME).lef > $(HANDOFF_BAD)/views/$(HANDOFF_NAME).lef
+	sed 's/^ inout VSS;$$/ input VSS;/' $(HANDOFF_DIR)/$(HANDOFF_NAME).pg.v > $(HANDOFF_BAD)/views/$(HANDOFF_NAME).pg.v
+	ln -s $$(realpath $(HANDOFF_DIR)/$(HANDOFF_NAME).FF.lib) $(HANDOFF_BAD)/views/$(HANDOFF_NAME).SS.lib
+	status=0; READBACK_STA=$(HANDOFF_STA) python3 scripts/handoff_readback.py $(HANDOFF_BAD)/views $(HANDOFF_NAME) \
+		$(FLOW_BUILD)/final.def --work $(HANDOFF_BAD)/readback > $(HANDOFF_BAD)/readback.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then tail -20 $(HANDOFF_BAD)/readback.log; echo "exit status $$status, where 1 was expected"; exit 1; fi
+	grep 'FAIL LEF pin layers, shapes and directions' $(HANDOFF_BAD)/readback.log
+	grep 'FAIL $(HANDOFF_NAME).pg.v' $(HANDOFF_BAD)/readback.log
+	grep 'FAIL SS max slack of' $(HANDOFF_BAD)/readback.log
