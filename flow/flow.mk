@@ -185,3 +185,12 @@ handoff-check-bad-input: $(HANDOFF_DIR)/$(HANDOFF_NAME).gds
 	grep 'FAIL LEF pin layers, shapes and directions' $(HANDOFF_BAD)/readback.log
 	grep 'FAIL $(HANDOFF_NAME).pg.v' $(HANDOFF_BAD)/readback.log
 	grep 'FAIL SS max slack of' $(HANDOFF_BAD)/readback.log
+
+# INTEGRATION TABLES
+# The integration notes' outline, pin, clock, scan, supply and power tables, from both
+# revisions' final layouts and hand-off views. LAYOUT_RUN names the run that made the
+# layouts.
+.PHONY: integration-tables
+integration-tables:
+	@test -n "$(LAYOUT_RUN)" || { echo "integration-tables: give LAYOUT_RUN, the run that made the layouts"; exit 2; }
+	python3 scripts/integration_tables.py --revision a build/a --revision b build/b --run $(LAYOUT_RUN) --out doc/generated
