@@ -2,99 +2,282 @@ Kuskokwim-SCP integration notes
 ===============================
 
 The slice is delivered as one flat hard block in two outlines built from the same
-netlist: revision A, and revision B with a shorter north edge for the larger rule
-TCAM. Chip integration places sixteen copies, one behind each port's SCTP
-classifier. These notes give what the chip needs to place, connect, time and power
-the block. The ports, registers and packet behaviour are in the interface document.
+RTL: revision A, and revision B with a shorter north edge for the larger rule TCAM.
+Chip integration places sixteen copies, one behind each port's SCTP classifier, with
+the classifier abutting the west edge and the traffic manager to the east. These
+notes give what the chip needs to place, connect, time and power either revision.
+The ports, registers and packet behaviour are in the interface document.
 
-Outline and pins
-----------------
+The outline, pin, clock arrival, scan chain, supply and power tables are written by
+``scripts/integration_tables.py`` (``make integration-tables LAYOUT_RUN=NN``) from
+each revision's final DEF, its scan chain list, its hand-off views and
+``runs/signoff.csv``, and are written again whenever the layouts change. Each names
+the run whose layouts it was made from.
 
-=========================  ==================  ==================
-item                       revision A          revision B
-=========================  ==================  ==================
-die, um                    266.922 x 179.280   266.922 x 170.640
-core, um                   262.602 x 174.960   262.602 x 166.320
-core margin, um            2.16                2.16
-macros                     20                  20
-=========================  ==================  ==================
+Outline
+-------
 
-Both revisions share the die's origin, width and south edge. Every pin has the same
-position, layer and width in both, which the pin comparison in ``make checks``
-shows (``scripts/pin_compare.py``).
+.. include:: generated/outline.inc
 
-- Ingress (``s_axis_*``) sits on the west edge and egress (``m_axis_*``) on the east
-  edge, alternating M4 and M6, within 52 um above the south edge, so both lie below
-  revision B's macro row.
-- The register port, ``clk`` (at the centre of the south edge), the resets and the
-  scan ports sit on the south edge, on M5 and M7.
-- The north edge has no pins. The macro row is flush with the core's top edge, so the
-  rule TCAM can abut the north edge.
+Both revisions share the die's origin, width and south edge. The macros stand in one
+row flush with the top of the core, so the north edge is free for the rule TCAM to
+abut, and the logic lies in the band below them. Revision B takes its strip out of
+that band: its macro row sits 8.64 um lower than A's, and every pin stays where it
+is.
 
-Clocks and resets
------------------
+Pins
+----
 
-``clk`` runs at 1.0 GHz and ``cfg_clk`` at 100 MHz, asynchronous to each other.
-Both must be driven from the south edge. The block's clock tree starts at the pin;
-the latency from the ``clk`` pin to the registers is 288 to 321 ps at SS in
-revision A and 300 to 347 ps in revision B (``make check-clocks`` on the layouts of
-run 07), and the port budgets are written against the mean clock arrival at the
-port registers, so the neighbours' budgets hold when their clocks arrive with the
-block's pin. Both resets are asynchronous, active low, and must stay low for at least
-8 ``cfg_clk`` cycles (80 ns). After ``rst_n`` software should write a fresh key
-before enabling traffic, because the tag generator restarts from the same state
-after each reset (design review, finding S8).
+.. include:: generated/pins.inc
 
-Timing views and constraints
-----------------------------
+Ingress (``s_axis_*``) lies on the west edge and egress (``m_axis_*``) on the east
+edge, alternating M4 and M6, within the band's height in both revisions. The register
+port, the clocks, the resets and ``scan_en`` lie on the south edge on M5, around
+``clk`` at the middle of the edge, and the scan data pins on M7. The north edge has
+no pins. The abstract LEF gives every pin's exact shape, and ``make checks`` compares
+B's pins with A's (``scripts/pin_compare.py``).
 
-``constraints/func.sdc`` and ``constraints/shift.sdc`` are the block's constraints.
-Port delays assume the neighbours' budgets of the specification: 400 ps outside on
-ingress, 500 ps on egress and 4.5 ns on the register port and scan. Loads are 4 fF
-(10 fF on egress) and every input is driven by a BUFx4 of RVT. The SRAM macros have a
-typical view only, so every figure that rests on them is an estimate and carries a
-10% derate.
+Clocks and port budgets
+-----------------------
+
+``clk`` and ``cfg_clk`` are asynchronous to each other and must be driven to their
+south pins. Each enters the block's own clock tree at its pin.
+
+.. list-table:: Clocks by mode (ps)
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - func
+     - 1,000
+     - 30
+     - 8
+   * - ``clk``
+     - shift
+     - 10,000
+     - 30
+     - 8
+   * - ``cfg_clk``
+     - func, shift
+     - 10,000
+     - 300
+     - 8
+
+The port budgets are the time that the neighbours take outside the block, the same
+in both modes. Inputs are taken as driven by a BUFx4 (RVT) and outputs load 4 fF,
+or 10 fF on egress for the wire to the traffic manager.
+
+.. list-table:: Port budgets, both modes (ps outside the block)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - max
+     - min
+   * - ingress inputs (``s_axis_tvalid``, ``tdata``, ``tkeep``, ``tlast``, ``tuser``),
+       and ``s_axis_tready`` out
+     - ``clk``
+     - 400
+     - 0
+   * - egress outputs (``m_axis_tvalid``, ``tdata``, ``tkeep``, ``tlast``, ``tuser``),
+       and ``m_axis_tready`` in
+     - ``clk``
+     - 500
+     - 0
+   * - register port (``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` in,
+       ``cfg_ack``, ``cfg_rdata`` out)
+     - ``cfg_clk``
+     - 4,500
+     - 0
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 4,500
+     - 0
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``cfg_clk``
+     - 4,500
+     - 0
+
+In functional mode the scan ports keep only their hold check. The resets are
+asynchronous inputs, and every path between the two clocks is a handshake crossing
+bounded to 1 ns inside the block, so the chip needs no timing between ``clk`` and
+``cfg_clk``.
+
+How the hand-off constraints count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's own constraints (``constraints/func.sdc`` and ``constraints/shift.sdc``)
+count each budget from the mean arrival of its clock at the block's registers. They
+find that arrival in the layout with the sign-off installation's helper and refer
+each port delay to a register clock pin near the mean (``-reference_pin``). A
+neighbour meets its budget when its own registers are clocked at that mean arrival.
+
+The hand-off constraints (``kuskokwim_scp_REVISION.MODE.CORNER.sdc``) carry the same
+budgets as plain numbers that count from the clock's edge at the block's pin, with
+an ideal edge there. The mean arrival is added to every input delay and taken off
+every output delay. On revision A of run 07 at SS, for example, the mean arrival of
+``clk`` is 243 ps, so ingress reads ``set_input_delay -clock clk -max 643.0`` for its
+budget of 400 ps, and egress ``set_output_delay -clock clk -max 257.0`` for 500 ps.
+The arrival differs by corner, so there is one file for each mode and corner, and
+each states its arrivals in its first lines:
+
+.. include:: generated/arrivals.inc
+
+The hand-off files leave out the driving cells, like the Liberty views written from
+them, and keep the loads, uncertainties, derates, the case analysis of ``scan_en``
+and every exception.
+
+Resets
+------
+
+Both resets are asynchronous inputs, active low, synchronized inside the block into
+their own domain and then applied synchronously, so both clocks must run while either
+reset is low. Each must be low for at least 8 ``cfg_clk`` cycles (80 ns) in either
+mode, alone or together. The interface document (Resets) derives the length and
+gives the full behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - reset
+     - what it does alone
+   * - ``rst_n``
+     - Clears the ``clk`` domain: every record becomes FREE, the buffers and queues
+       empty, counters and timestamp go to zero. ``s_axis_tready`` is low and
+       ``m_axis_tvalid`` falls, so a packet leaving is cut short without ``tlast``,
+       and the classifier must resume at a packet boundary. ``s_axis_tready`` rises
+       within 8 ``clk`` cycles after the reset ends. Register settings and keys are
+       kept, and INITs and COOKIE-ECHOs are dropped until their snapshot has crossed.
+       A counter access meanwhile reads zero with STATUS bit 4 set.
+   * - ``cfg_rst_n``
+     - Sets the registers to their reset values and clears both keys' valid bits.
+       ``cfg_ack`` stays low during the reset and up to 4 ``cfg_clk`` cycles after.
+       Traffic goes on, and existing associations keep working, but new handshakes
+       stop until software writes a key.
+
+Both together leave the slice as after power-up.
+
+Scan
+----
+
+Full scan with 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chain 15 holds
+the ``cfg_clk`` domain alone, so no chain crosses between clocks and none has a lockup
+latch. ``scan_en`` high selects shift, with both clocks at 100 MHz, and the clock
+gates' test enable keeps the gated clocks running. In functional mode ``scan_en``
+must be held low and the scan outputs are not observed. The chains are stitched by
+location, so their order differs between the revisions while their lengths do not.
+
+.. include:: generated/chains.inc
 
 Power
 -----
 
-M1 to M7 carry signals and M8 and M9 carry power. The block's supply pins are its M9
-straps, 1.8 um wide, one every 8 um on each net (VDD centred at x = 3.46 + 8i um, VSS
-at 7.46 + 8i um). The sign-off drop figures assume the chip's bumps on a 40 um grid on
-each rail, VDD and VSS 20 um apart in x and placed centrally over the die:
+M1 to M7 carry signals and M8 and M9 carry power. The supply pins are the block's M9
+straps, which the chip's bumps feed from above. The static drop figures of the
+sign-off (at most 2% of 0.7 V per rail) assume bumps on a 40 um grid on each rail,
+VDD and VSS 20 um apart in x and placed centrally over the die, each pad landing on
+the M9 strap of its own net under the bump's centre and taken as three feed points
+3 um apart along it. The generated table gives the straps and the feed points that
+the sign-off configuration holds.
 
-.. list-table::
-   :header-rows: 1
+.. include:: generated/supplies.inc
 
-   * - rail
-     - x (um)
-     - y (um), revision A
-     - y (um), revision B
-   * - VDD
-     - 3.46 + 40i, i = 0 to 6
-     - 9.64 + 40j, j = 0 to 4
-     - 5.32 + 40j, j = 0 to 4
-   * - VSS
-     - 23.46 + 40i, i = 0 to 6
-     - 9.64 + 40j, j = 0 to 4
-     - 5.32 + 40j, j = 0 to 4
+A coarser or shifted bump array raises the drop: with one feed point per bump in the
+same places, revision B read 1.8% on VSS (run 06). The 2% limit is the block's whole
+allowance, so the drop of the chip's grid above the feed points must come out of the
+chip's own share.
 
-Each bump's pad must land on the M9 strap of its own net under the bump's centre,
-and is taken as three feed points 3 um apart along it. A coarser or shifted bump
-array raises the drop: with one feed point per bump in the same places, revision B
-read 1.8% on VSS. The static drop limit of 2% of 0.7 V is the block's whole
-allowance: a chip grid above the block adds its own drop, so the chip's share must
-come out of the same budget.
+.. include:: generated/power.inc
+
+Both figures are estimates, since the SRAM macros' share rests on the kit's
+typical-only fakeram views. The functional figure is the sign-off's, at the sustained
+workload's activity. The shift figure is the timer's with every net toggling in half
+the cycles at 100 MHz, since no shift pattern has been simulated for power. The drop
+figures add the requirements' macro power (2 mW for each 128x64 and 4 mW for each
+256x128 macro) to the workload's.
 
 Hand-off views
 --------------
 
-``make final REVISION=a`` (or ``b``) writes the GDS, DEF, netlist and SDC of each
-revision into ``build/a`` and ``build/b``, and ``make handoff`` adds the abstract LEF,
-a Liberty view and the extracted SPEF for each of SS, TT and FF, each corner written
-in a session of its own and from the constraints without their driving cells, in
-``build/REVISION/handoff``. ASAP7 has one set of RC rules, so the three SPEF files
-differ only in their headers. The macros are the kit's fakeram abstracts, which have
-no layout, so the GDS leaves them as empty cells for the chip's merge. The Liberty
-views leave out path exceptions with ``-through`` or ``-to``, so they can be tighter
-than the block.
+``make handoff REVISION=a`` (or ``b``) writes the views into ``build/REVISION/handoff``
+from the signed-off final database, one session for each corner and mode, and then
+reads them back (``make handoff-check``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - file
+     - contents
+   * - ``kuskokwim_scp_REVISION.gds``
+     - the block merged with the standard cells' layout. The kit has no layout for
+       the fakeram macros, whose views are LEF abstracts only, so
+       ``fakeram7_128x64`` and ``fakeram_256x128`` are empty cells that the chip's
+       merge must fill with the real memories.
+   * - ``kuskokwim_scp_REVISION.lef``
+     - abstract: outline, pins and obstructions
+   * - ``kuskokwim_scp_REVISION.{SS,TT,FF}.lib``
+     - timing views, each written in a session of its own corner
+   * - ``kuskokwim_scp_REVISION.{SS,TT,FF}.spef``
+     - parasitics. ASAP7 has one set of extraction rules, so the three hold the same
+       values.
+   * - ``kuskokwim_scp_REVISION.v``
+     - netlist for integration, without supply pins and without fill, tap and decap
+       cells
+   * - ``kuskokwim_scp_REVISION.pg.v``
+     - netlist for LVS, with ``VDD`` and ``VSS`` and every cell
+   * - ``kuskokwim_scp_REVISION.{func,shift}.{SS,TT,FF}.sdc``
+     - constraints of each mode and corner, as described above
+
+Every view names the block ``kuskokwim_scp``, so the two revisions cannot stand in
+one chip.
+
+The timing views hold the block's own derates (5%, and 10% on the macros), so the
+chip must not derate the block's arcs again. The router's timing model leaves those
+derates off its clock-to-output arcs, and the hand-off adds them (``tools/``). The
+views leave out exceptions given with ``-through`` or ``-to`` (the crossings' bounds
+and the scan outputs' functional setup exception), so they can be tighter than the
+block's constraints.
+
+The readback check reads the views in fresh sessions and fails on any mismatch: the
+LEF's size and every pin's name, direction, layer and shape against the final DEF,
+both netlists' ports against the LEF, the GDS's top cell and cells against the
+masters that the DEF places, the Liberty pins against the LEF, and the SS Liberty's
+setup and hold slack against the flat block with its SPEF on six named port paths.
+The view may read at most 2 ps more slack than the flat block and at most 10 ps less.
+``make handoff-check-bad-input`` plants a fault in each part and sees the check fail.
+
+Software rules
+--------------
+
+- Write each key's words 0, 1, 2 and 3 in that order, since word 3 sets its valid
+  bit. To rotate keys, write the key that is not active, then flip CONTROL bit 0.
+- After ``cfg_rst_n`` both keys are invalid, and new handshakes stop until a key is
+  written again.
+- After ``rst_n`` write a fresh key before enabling traffic, because the tag
+  generator restarts from the same state after each reset (design review, finding
+  S8).
+- INITACK_STREAMS must not offer more streams than the server accepts.
+- Keep TICK_SHIFT at 15 or more (16 after reset), so that a sweep pass ends within
+  one tick and records are freed within the windows that the interface document
+  gives.
+
+Differences between A and B
+---------------------------
+
+- Outline: B's die is 8.64 um lower, taken from the logic band, and its macro row
+  sits that much lower. Width, origin, the south edge and every pin are the same.
+- Utilization: 52.2% at the start and 56.3% after routing in A, 56.1% and 60.9% in
+  B (run 07).
+- Bumps: the grid is centred on each die, so B's rows lie 4.32 um lower (y = 5.32 +
+  40j um against 9.64 + 40j um in A).
+- Timing: the netlists differ in their buffers and clock trees, so the Liberty views,
+  the clock arrivals and the hand-off constraints differ. Both met every corner in
+  sign-off, A with 31.2 ps of setup slack at SS and B with 35.5 ps (run 07).
+- The scan chains have the same lengths but a different order of registers.
+- RTL, registers, constraints and software rules are the same.
