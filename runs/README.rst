@@ -19,6 +19,7 @@ run   what                        reached      WNS     TNS    hold   overflow  D
 06    grid trials on run 05       grid         -       -      -      -         -      -
 07    sign-off of A               GDS          +31.2   0      +11.4  329       0      18,074
 07    sign-off of B               GDS          +35.5   0      +8.5   488       0      18,196
+08    hand-off views of run 07    views        -       -      -      -         -      -
 ====  ==========================  ===========  ======  =====  =====  ========  =====  ======
 
 \* estimates of the synthesis tool before layout, ideal clocks.
