@@ -22,8 +22,8 @@ Outline
 Both revisions share the die's origin, width and south edge. The macros stand in one
 row flush with the top of the core, so the north edge is free for the rule TCAM to
 abut, and the logic lies in the band below them. Revision B takes its strip out of
-that band: its macro row sits 8.64 um lower than A's, and every pin stays where it
-is.
+that band, so its macro row sits lower by the strip's height while every pin stays
+where it is.
 
 Pins
 ----
@@ -270,12 +270,13 @@ Software rules
 Differences between A and B
 ---------------------------
 
-- Outline: B's die is 8.64 um lower, taken from the logic band, and its macro row
-  sits that much lower. Width, origin, the south edge and every pin are the same.
+- Outline: B's die is lower by a strip taken from the logic band (8.64 um in run 07),
+  and its macro row sits that much lower. Width, origin, the south edge and every
+  pin are the same.
 - Utilization: 52.2% at the start and 56.3% after routing in A, 56.1% and 60.9% in
   B (run 07).
-- Bumps: the grid is centred on each die, so B's rows lie 4.32 um lower (y = 5.32 +
-  40j um against 9.64 + 40j um in A).
+- Bumps: the grid is centred on each die, so B's rows lie half the strip lower (see
+  the generated supply table).
 - Timing: the netlists differ in their buffers and clock trees, so the Liberty views,
   the clock arrivals and the hand-off constraints differ. Both met every corner in
   sign-off, A with 31.2 ps of setup slack at SS and B with 35.5 ps (run 07).
