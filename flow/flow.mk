@@ -152,3 +152,13 @@ $(HANDOFF_DIR)/$(HANDOFF_NAME).lef: $(FLOW_BUILD)/final.def flow/handoff.tcl con
 	$(foreach corner,SS TT FF,$(call run_handoff,$(FLOW_BUILD)/final.odb,$(HANDOFF_DIR),$(HANDOFF_NAME),$(corner)) &&) true
 	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/$(HANDOFF_NAME).gds
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+
+# LAYOUT PICTURE
+# make picture REVISION=a [PICTURE_RUN=NN]: the routed layout with its cells coloured by
+# unit, drawn into doc/images for the README. PICTURE_DEF can name another final DEF.
+PICTURE_DEF ?= $(FLOW_BUILD)/final.def
+PICTURE_RUN ?=
+PICTURE_TITLE = Revision $(subst a,A,$(subst b,B,$(REVISION))) as routed$(if $(PICTURE_RUN), in run $(PICTURE_RUN)): placed cells by unit, data flowing west to east
+.PHONY: picture
+picture: $(PICTURE_DEF)
+	python3 flow/layout_image.py $< doc/images/layout_$(REVISION).png --title "$(PICTURE_TITLE)"
