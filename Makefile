@@ -2,8 +2,8 @@ SHELL := /bin/bash
 REVISION ?= a
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-model \
-	bench model units signoff signoff-a signoff-b handoff checks
+.PHONY: all ci ci-rtl ci-a ci-b ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-model \
+	ci-flow-b ci-early-b ci-floorplan-b bench model units signoff signoff-a signoff-b handoff checks
 
 all: final
 
@@ -27,10 +27,22 @@ ci-model:
 	python3 model/test_model.py
 
 # CONTINUOUS INTEGRATION
-# Function checks, the flow through global placement with its own checks, the
-# equivalence of that netlist with the RTL, the early sign-off on the placed DEF and
-# the floorplan check.
-ci: ci-model ci-function ci-flow ci-equivalence ci-early ci-floorplan
+# Three parts run two at a time: the function checks, revision A and revision B. Each
+# revision is placed, and its placed DEF gets the early sign-off and the floorplan check.
+# A's placed netlist is also proved equal to the RTL. One after another, the parts would
+# take CI well past 20 minutes. Each part is a make of its own on one job, because the
+# layout flow's stages must not run in parallel.
+ci:
+	$(MAKE) -j 2 --output-sync=recurse ci-rtl ci-a ci-b
+
+ci-rtl:
+	$(MAKE) -j 1 ci-model ci-function
+
+ci-a:
+	$(MAKE) -j 1 ci-flow ci-equivalence ci-early ci-floorplan
+
+ci-b:
+	$(MAKE) -j 1 ci-flow-b ci-early-b ci-floorplan-b
 
 ci-function:
 	signoff run signoff/kuskokwim_scp_a.toml --only lock,design,bench,mutants,coverage \
@@ -50,6 +62,16 @@ ci-floorplan: ci-flow
 	$(MAKE) check-floorplan REVISION=a
 	$(MAKE) check-floorplan-bad-input
 	$(MAKE) check-bad-inputs
+
+ci-flow-b:
+	$(MAKE) place REVISION=b
+
+ci-early-b: ci-flow-b
+	signoff run signoff/kuskokwim_scp_b.toml --early build/b/place.def \
+		--out build/signoff/ci_early_b -j $(SIGNOFF_JOBS)
+
+ci-floorplan-b: ci-flow-b
+	$(MAKE) check-floorplan REVISION=b
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each, and the
