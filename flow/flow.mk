@@ -204,3 +204,13 @@ handoff-check-bad-input: $(HANDOFF_DIR)/$(HANDOFF_NAME).gds
 integration-tables:
 	@test -n "$(LAYOUT_RUN)" || { echo "integration-tables: give LAYOUT_RUN, the run that made the layouts"; exit 2; }
 	python3 scripts/integration_tables.py --revision a build/a --revision b build/b --run $(LAYOUT_RUN) --out doc/generated
+
+# LAYOUT PICTURE
+# make picture REVISION=a [PICTURE_RUN=NN]: the routed layout with its cells coloured by
+# unit, drawn into doc/images for the README. PICTURE_DEF can name another final DEF.
+PICTURE_DEF ?= $(FLOW_BUILD)/final.def
+PICTURE_RUN ?=
+PICTURE_TITLE = Revision $(subst a,A,$(subst b,B,$(REVISION))) as routed$(if $(PICTURE_RUN), in run $(PICTURE_RUN)): placed cells by unit, data flowing west to east
+.PHONY: picture
+picture: $(PICTURE_DEF)
+	python3 flow/layout_image.py $< doc/images/layout_$(REVISION).png --title "$(PICTURE_TITLE)"
