@@ -20,6 +20,7 @@ OP_IDLE = 0x02
 OP_WRITE = 0x03
 OP_READ = 0x04
 OP_DRAIN = 0x05
+OP_RESET = 0x07
 OP_END = 0xFF
 
 
@@ -46,6 +47,7 @@ class Case:
         self.stim = []
         self.exp = []
         self.last = []
+        self.earlier = (0, 0)         # case time up to the last rst_n
 
     # STIMULUS
     def send(self, data, user, raw_keep=None, mark=True):
@@ -91,6 +93,22 @@ class Case:
     def drain(self):
         self.stim.append(record_line(OP_DRAIN, 0, 0, 0, 0))
         self.model.drain()
+
+    def reset(self, clk_domain=True, cfg_domain=False, stagger=0, clk_first=False):
+        """Resets at their minimum length after a drain. With both, the second falls
+        stagger cycles after the first, so the two overlap."""
+        assert clk_domain or cfg_domain
+        assert stagger == 0 or (clk_domain and cfg_domain)
+        self.drain()
+        value = stagger << 32 | clk_first << 2 | cfg_domain << 1 | clk_domain
+        self.stim.append(record_line(OP_RESET, 0, 0, 0, value))
+        self.exp.append(record_line(OP_RESET, 0, 0, 0, value))
+        if clk_domain:
+            self.earlier = tuple(time + 80 for time in self.elapsed())
+        self.model.reset(clk_domain=clk_domain, cfg_domain=cfg_domain)
+
+    def elapsed(self):
+        return (self.earlier[0] + self.model.lo, self.earlier[1] + self.model.hi)
 
     def write_files(self):
         self.stim.append(record_line(OP_END, 0, 0, 0, 0))
@@ -1128,6 +1146,132 @@ def case_sweep():
     return case
 
 
+# TAGS ACROSS RESETS
+# First tag of each epoch under a key with equal halves, from the specification's table
+FIRST_TAGS = {0: 0x00000800, 1: 0x08000800, 2: 0x10001000}
+
+
+def reopen(assoc, serial):
+    """The same client opens again, and its server answers with a new tag and TSN."""
+    assoc.attempt = 0
+    assoc.server_tag = (0x5E000000 | assoc.handle << 4 | serial) & m.MASK32
+    assoc.server_itsn = (assoc.server_itsn - 0x00100000) & m.MASK32
+    assoc.server_tsn = assoc.server_itsn
+    return assoc.open()
+
+
+def case_resetepoch():
+    case = Case("resetepoch", 1111)
+    case.read(m.REG_EPOCH)
+    case.configure()
+    a = new_assoc(case, 0x61).open()
+    assert a.tag == FIRST_TAGS[0]
+    a.client_data(80)
+    a.server_data(120)
+    a.client_sack()
+    old_tag = a.tag
+    old_server_side = a.server_side_tag()
+
+    # rst_n alone, key unchanged: the same client at index 0 gets another T
+    case.reset()
+    case.read(m.REG_EPOCH)
+    case.idle(400)
+    case.read(m.REG_STATUS)
+    case.read_counters()
+    reopen(a, 1)
+    assert a.tag == FIRST_TAGS[1] and a.server_side_tag() != old_server_side
+    a.client_data(40)
+    a.server_data(40)
+
+    # packets of the association from before the reset: the server's SHUTDOWN-ACK is
+    # answered toward the server, and neither side's DATA gets through
+    a.server_chunk(m.SHUTDOWN_ACK, tag=old_server_side)
+    case.idle(100)
+    case.send(a.client([a.data_chunk(40)], tag=old_tag), a.client_user)
+    case.send(a.server([a.server_data_chunk(40)], tag=old_server_side), a.server_user)
+    case.idle(100)
+    a.client_data(40)
+    a.server_data(40)
+    case.drain()
+    case.read_counters()
+
+    # second rst_n
+    case.reset()
+    case.read(m.REG_EPOCH)
+    case.idle(400)
+    reopen(a, 2)
+    assert a.tag == FIRST_TAGS[2]
+    a.client_data(40)
+    a.server_data(40)
+    case.drain()
+    case.read_counters()
+    return case
+
+
+def case_resetboth():
+    case = Case("resetboth", 1212)
+    case.configure()
+    a = new_assoc(case, 0x71).open()
+    assert a.tag == FIRST_TAGS[0]
+    a.client_data(60)
+    case.reset()
+    case.read(m.REG_EPOCH)
+    case.idle(400)
+    b = new_assoc(case, 0x72).open()
+    assert b.tag == FIRST_TAGS[1]
+    b.client_data(60)
+    b.server_data(60)
+
+    # both resets: no key until one is written, then the tags of power-up again
+    case.reset(cfg_domain=True)
+    case.read(m.REG_EPOCH)
+    case.idle(400)
+    case.read(m.REG_STATUS)
+    b.init()
+    case.idle(100)
+    b.echo()
+    case.idle(100)
+    case.read_counters()
+    case.configure()
+    reopen(b, 1)
+    assert b.tag == FIRST_TAGS[0]
+    b.client_data(40)
+
+    # cfg_rst_n alone clears EPOCH and the keys, and forwarding goes on
+    case.reset()
+    case.idle(400)
+    c = new_assoc(case, 0x73).open()
+    assert c.tag == FIRST_TAGS[1]
+    case.reset(clk_domain=False, cfg_domain=True)
+    case.read(m.REG_EPOCH)
+    case.idle(100)
+    case.read(m.REG_STATUS)
+    c.client_data(40)
+    c.server_data(40)
+
+    # the next rst_n makes it 1
+    case.reset()
+    case.read(m.REG_EPOCH)
+    case.idle(400)
+    case.read(m.REG_STATUS)
+    case.configure()
+    reopen(c, 1)
+    assert c.tag == FIRST_TAGS[1]
+
+    # rst_n inside cfg_rst_n, ending after it, and the reverse: EPOCH stays 0
+    for clk_first in (False, True):
+        case.reset(cfg_domain=True, stagger=40, clk_first=clk_first)
+        case.read(m.REG_EPOCH)
+        case.idle(400)
+        case.configure()
+        reopen(c, 2 + clk_first)
+        assert c.tag == FIRST_TAGS[0]
+        c.server_data(40)
+    case.drain()
+    case.read_counters()
+    return case
+
+
 def check_files(name):
     """Reads the files back as the testbench does and checks their packets."""
     through_in = through_out = 0
@@ -1145,6 +1289,9 @@ def check_files(name):
             op = value >> 320
             if op == OP_END:
                 break
+            if op == OP_RESET:
+                assert packet == b"", "reset inside a packet"
+                continue
             if op != OP_BEAT:
                 assert suffix == "stim"
                 continue
@@ -1166,7 +1313,8 @@ def check_files(name):
 
 def main():
     builders = [case_workload, case_initflood, case_handshake, case_losses, case_collide,
-                case_attack, case_backpressure, case_regs, case_resets, case_sweep]
+                case_attack, case_backpressure, case_regs, case_resets, case_sweep,
+                case_resetepoch, case_resetboth]
     names = sys.argv[1:]
     for build in builders:
         name = build.__name__[len("case_"):]
@@ -1176,8 +1324,7 @@ def main():
         lines = case.write_files()
         through = check_files(name)
         print("%-13s %6d stimulus lines, %6d expected lines, %5d pass-through, "
-              "model time %d..%d cycles" % (name, lines[0], lines[1], through, case.model.lo,
-                                            case.model.hi))
+              "model time %d..%d cycles" % ((name, lines[0], lines[1], through) + case.elapsed()))
 
 
 if __name__ == "__main__":
