@@ -85,7 +85,9 @@
    "+test=backpressure",
    "+test=regs",
    "+test=resets",
-   "+test=sweep"
+   "+test=sweep",
+   "+test=resetepoch",
+   "+test=resetboth"
   ]
  },
  "spec": "doc/spec.rst",

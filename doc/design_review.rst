@@ -272,6 +272,5 @@ specification, the reference model and the RTL.
        differs from the previous epoch's and the MACs make the later ones unrelated.
        Both resets together leave no state, so software writes an unused key after
        ``cfg_rst_n``.
-     - ``resetepoch``, ``resetboth`` (specified, not yet in the testbench),
-       ``make model`` (handshake_reset, and its counterexample with
-       NEW_TAGS_AFTER_RESET off)
+     - ``resetepoch``, ``resetboth``, ``make model`` (handshake_reset, and its
+       counterexample with NEW_TAGS_AFTER_RESET off)

@@ -6,6 +6,7 @@ module kuskokwim_scp_tb;
   localparam logic [9:0] REG_ID                = 10'h000;
   localparam logic [9:0] REG_CONTROL           = 10'h001;
   localparam logic [9:0] REG_STATUS            = 10'h002;
+  localparam logic [9:0] REG_EPOCH             = 10'h003;
   localparam logic [9:0] REG_KEY0              = 10'h004;
   localparam logic [9:0] REG_KEY1              = 10'h008;
   localparam logic [9:0] REG_LIFETIME          = 10'h010;
@@ -21,6 +22,7 @@ module kuskokwim_scp_tb;
   localparam int COUNT_INIT_NO_KEY     = 3;
   localparam int COUNT_INIT_BUSY       = 4;
   localparam int COUNT_ECHO_QUEUE_FULL = 5;
+  localparam int COUNT_ECHO_BAD_KEY    = 7;
   localparam int COUNT_ECHO_BAD_MAC    = 8;
   localparam int COUNT_BANK_STEAL      = 13;
   localparam int COUNT_INITACK_SENT    = 15;
@@ -136,6 +138,7 @@ module kuskokwim_scp_tb;
 
   logic [327:0] stim_mem [STIM_DEPTH];
   logic [327:0] exp_mem  [STIM_DEPTH];
+  int           exp_next;               // first expected line after the loaded part
 
   kscp_packet expected [longint][$];    // by tuser and verification tag, in order
   int         expected_left;
@@ -200,6 +203,7 @@ module kuskokwim_scp_tb;
   longint       any_reset_last;
   longint       configuration_written;
   bit           cfg_prev_req;
+  int           epoch_count;            // what EPOCH must read
 
   initial begin
     rst_n = 1'b0;
@@ -259,6 +263,7 @@ module kuskokwim_scp_tb;
     peer_handles = 0;
     answer_check = 0;
     cfg_prev_req = 0;
+    epoch_count = 0;
     cfg_waited = 0;
     s_through = 0;
     s_first = 1;
@@ -398,11 +403,13 @@ module kuskokwim_scp_tb;
     return int'(through_beats_in - through_beats_out);
   endfunction
 
+  // Beats that the port still takes in the first cycles of rst_n are lost with the
+  // reset and are not counted.
   always @(posedge clk) begin
     bit init_now;
     if (!rst_n)
       s_first = 1;
-    if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+    if (rst_n && s_axis_tvalid && s_axis_tready === 1'b1) begin
       init_now = s_first ? (!s_axis_tuser[0] && s_axis_tdata[63:32] == 32'h0 &&
                             s_axis_tdata[103:96] == 8'd1) : s_init;
       s_init = init_now;
@@ -687,19 +694,25 @@ module kuskokwim_scp_tb;
     exp_mem[0] = {8'hFF, 320'h0};
     $readmemh(stim_path, stim_mem);
     $readmemh(exp_path, exp_mem);
-    load_expected();
+    exp_next = load_expected(0);
     found = 1;
   endtask
 
-  function automatic void load_expected();
+  // Expected packets up to the next reset mark, which the stimulus has at the same place.
+  function automatic int load_expected(int from);
     kscp_packet packet;
     logic [327:0] record;
     int count;
+    int line;
     packet = null;
-    for (int line = 0; line < STIM_DEPTH; line++) begin
+    for (line = from; line < STIM_DEPTH; line++) begin
       record = exp_mem[line];
       if (record[327:320] == 8'hFF)
         break;
+      if (record[327:320] == 8'h07) begin
+        line++;
+        break;
+      end
       if (record[327:320] != 8'h01) begin
         fail($sformatf("expected file line %0d: op %h", line + 1, record[327:320]));
         break;
@@ -719,6 +732,7 @@ module kuskokwim_scp_tb;
     end
     if (packet != null)
       fail("expected file ends inside a packet");
+    return line;
   endfunction
 
   // INGRESS DRIVER
@@ -880,6 +894,14 @@ module kuskokwim_scp_tb;
         end
         8'h05:
           drain();
+        8'h07: begin
+          check_leftovers();
+          if (record[1:0] == 2'b11 && record[47:32] != 0)
+            reset_overlap(record[2], int'(record[47:32]));
+          else
+            reset_pulse(record[0], record[1]);
+          exp_next = load_expected(exp_next);
+        end
         8'hFF:
           return;
         default: begin
@@ -1055,6 +1077,7 @@ module kuskokwim_scp_tb;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     initack_index = -1;
+    epoch_count = 0;
     #(RESET_NS + 1.0);
     @(negedge clk);
     rst_n = 1'b1;
@@ -1315,26 +1338,67 @@ module kuskokwim_scp_tb;
   // RESET PROGRAM
   // Resets are applied on a clk falling edge for exactly the minimum length. rst_n
   // loses everything in flight, so expectations are dropped when it falls.
+  function automatic void clk_reset_falls();
+    rst_n = 1'b0;
+    initack_index = -1;
+    flush_expected();
+    flush_transmitter();
+    latency_on = latency_wanted;
+  endfunction
+
+  function automatic void cfg_reset_falls();
+    cfg_rst_n = 1'b0;
+    if (shadow[REG_TICK_SHIFT] != 32'd16)
+      tick_fixed = 0;
+    reset_shadow();
+  endfunction
+
   task automatic reset_pulse(bit clk_reset, bit cfg_reset, input kscp_packet first = null);
-    if (clk_reset) begin
-      rst_n = 1'b0;
-      initack_index = -1;
-      flush_expected();
-      flush_transmitter();
-      latency_on = latency_wanted;
-    end
-    if (cfg_reset) begin
-      cfg_rst_n = 1'b0;
-      if (shadow[REG_TICK_SHIFT] != 32'd16)
-        tick_fixed = 0;
-      reset_shadow();
-    end
+    if (clk_reset)
+      clk_reset_falls();
+    if (cfg_reset)
+      cfg_reset_falls();
     if (clk_reset && cfg_reset)
       tick_fixed = 1;
+    if (cfg_reset)
+      epoch_count = 0;
+    else if (clk_reset)
+      epoch_count = (epoch_count + 1) % 65536;
     repeat (reset_clk_cycles() - 1) @(negedge clk);
     if (first != null)
       queue_packet(first);
     @(negedge clk);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // One reset falls stagger cycles after the other and rises as long after it, so each
+  // lasts exactly the minimum and the two overlap. An rst_n that overlaps cfg_rst_n is
+  // not counted in EPOCH.
+  task automatic reset_overlap(bit clk_first, int stagger);
+    int length;
+    length = reset_clk_cycles();
+    if (stagger >= length) begin
+      fatal($sformatf("resets %0d cycles apart do not overlap", stagger));
+      return;
+    end
+    if (clk_first)
+      clk_reset_falls();
+    else
+      cfg_reset_falls();
+    repeat (stagger) @(negedge clk);
+    if (clk_first)
+      cfg_reset_falls();
+    else
+      clk_reset_falls();
+    tick_fixed = 1;
+    epoch_count = 0;
+    repeat (length - stagger) @(negedge clk);
+    if (clk_first)
+      rst_n = 1'b1;
+    else
+      cfg_rst_n = 1'b1;
+    repeat (stagger) @(negedge clk);
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
   endtask
@@ -1714,8 +1778,8 @@ module kuskokwim_scp_tb;
     logic [31:0] value;
     logic [31:0] writable [8];
     logic [9:0]  address [8];
-    logic [9:0]  unmapped [6];
-    unmapped = '{10'h003, 10'h00C, 10'h017, 10'h01F, 10'h030, 10'h3FF};
+    logic [9:0]  unmapped [5];
+    unmapped = '{10'h00C, 10'h017, 10'h01F, 10'h030, 10'h3FF};
     address = '{REG_CONTROL, REG_LIFETIME, REG_PENDING_TIMEOUT, REG_IDLE_TIMEOUT,
                 REG_TICK_SHIFT, REG_INITACK_ARWND, REG_INITACK_STREAMS, REG_BACKLOG_THRESHOLD};
     writable = '{32'h1, 32'h7FFF_FFFF, 32'h7FFF_FFFF, 32'h7FFF_FFFF, 32'h1F, 32'hFFFF_FFFF,
@@ -1723,6 +1787,9 @@ module kuskokwim_scp_tb;
     cfg_read(REG_ID, value);
     if (value !== ID_VALUE)
       fail($sformatf("ID reads %h", value));
+    expect_epoch("register map");
+    cfg_write(REG_EPOCH, 32'hFFFF_FFFF);
+    expect_epoch("register map, after a write to EPOCH");
     for (int i = 0; i < 8; i++) begin
       cfg_read(address[i], value);
       if (value !== shadow[address[i]])
@@ -2318,6 +2385,209 @@ module kuskokwim_scp_tb;
     reset_registers();
   endtask
 
+  // TAGS ACROSS RESETS
+  localparam logic [127:0] EQUAL_KEY = {2{64'h0F1E_2D3C_4B5A_6978}};
+
+  // Under a key with equal halves G holds {EPOCH, EPOCH, EPOCH, EPOCH} after the first
+  // snapshot of an epoch, and its first INIT takes index 0.
+  function automatic logic [31:0] epoch_first_tag(int epoch);
+    logic [63:0] state;
+    logic [18:0] check;
+    state = {4{16'(epoch)}};
+    check = (state[18:0] == '0) ? 19'd1 : state[18:0];
+    return {2'b00, check, 11'd0};
+  endfunction
+
+  task automatic expect_epoch(string what);
+    logic [31:0] value;
+    cfg_read(REG_EPOCH, value);
+    if (value !== {16'd0, 16'(epoch_count)})
+      fail($sformatf("%s: EPOCH reads %h, expected %h", what, value, 16'(epoch_count)));
+  endtask
+
+  // The key goes into key 1 while the all-zero key 0 is active, so no snapshot of a
+  // half-written key changes G.
+  task automatic select_key1(logic [127:0] key);
+    cfg_write(REG_CONTROL, 32'd0);
+    write_key(1, key);
+    cfg_write(REG_CONTROL, 32'd1);
+    wait_snapshot();
+  endtask
+
+  // The same client opens again at index 0, and its server gives a new tag. With
+  // check_first set, T must be the first tag of the epoch under a key with equal halves.
+  task automatic reopen_body(kscp_assoc a, bit check_first);
+    bit ok;
+    bit index;
+    index = shadow[REG_CONTROL][0];
+    a.open = 0;
+    a.server_tag += 32'h0001_0000;
+    answer_check = 1;
+    peer_handshake(a, key_value[index], index, ok);
+    answer_check = 0;
+    if (!ok)
+      fail($sformatf("epoch %0d: handshake on handle %h failed", epoch_count, a.handle));
+    if (a.tag[10:0] != 11'd0)
+      fail($sformatf("epoch %0d: first INIT took index %0d", epoch_count, a.tag[10:0]));
+    if (check_first && a.tag !== epoch_first_tag(epoch_count))
+      fail($sformatf("epoch %0d: first T is %h, expected %h", epoch_count, a.tag,
+                     epoch_first_tag(epoch_count)));
+  endtask
+
+  // rst_n alone, with EPOCH read while it is still low. cfg_req rises half a cycle after
+  // the fourth cfg_clk edge that follows the fall, so the port takes the value no
+  // earlier than 4 cycles after it.
+  task automatic clk_reset_reading_epoch();
+    fork
+      reset_pulse(1, 0);
+      begin
+        repeat (4) @(posedge cfg_clk);
+        expect_epoch("EPOCH read during rst_n");
+      end
+    join
+  endtask
+
+  // rst_n alone, or both resets, 70 cycles into a stream of the association's packets
+  task automatic reset_in_traffic(kscp_assoc a, int seed, bit cfg_reset);
+    fork
+      peer_stream(a, 60, seed);
+      begin
+        repeat (70) @(negedge clk);
+        if (cfg_reset)
+          reset_pulse(1, 1);
+        else
+          clk_reset_reading_epoch();
+      end
+    join
+    wait_sent();
+  endtask
+
+  // A server SHUTDOWN-ACK with the server-side tag of an association from an earlier
+  // epoch goes back to the server as a SHUTDOWN-COMPLETE with the T bit. Anything
+  // toward the client would be an unexpected packet.
+  task automatic old_shutdown_ack(kscp_assoc a, logic [31:0] old_tag);
+    kscp_packet reply;
+    capture_left[int'({a.handle, 1'b0})] = 1;
+    send_packet(a.bare(1, 8'd8, 8'h00, old_tag));
+    wait_capture({a.handle, 1'b0}, REPLY_TIMEOUT, reply);
+    if (reply == null)
+      fail($sformatf("SHUTDOWN-ACK with the old tag %h not answered", old_tag));
+    else if (!same_packet(a.bare(0, 8'd14, 8'h01, old_tag), reply))
+      fail($sformatf("SHUTDOWN-ACK with the old tag %h answered wrongly", old_tag));
+    repeat (100) @(negedge clk);
+  endtask
+
+  // A key whose halves differ, written once, then rst_n alone twice, the first time in
+  // mid-traffic. The same client opens at index 0 in each epoch.
+  task automatic test_resetepoch();
+    kscp_assoc a;
+    logic [127:0] key;
+    logic [31:0] tags [3];
+    logic [31:0] server_side [3];
+    run_case("resetepoch");
+    key = bench_key(81);
+    if (key[63:0] == key[127:64])
+      fatal("bench key for resetepoch has equal halves");
+    select_key1(key);
+    a = new_assoc(16'h0161);
+    for (int epoch = 0; epoch < 3; epoch++) begin
+      if (epoch == 1) begin
+        reset_in_traffic(a, 12, 0);
+      end else if (epoch == 2) begin
+        clk_reset_reading_epoch();
+      end
+      if (epoch > 0)
+        wait_snapshot();
+      expect_epoch($sformatf("epoch %0d", epoch));
+      reopen(a, 0);
+      tags[epoch] = a.tag;
+      server_side[epoch] = a.server_side_tag;
+      if (epoch > 0) begin
+        if (tags[epoch] == tags[epoch - 1])
+          fail($sformatf("first T after rst_n %h repeats the one before it", tags[epoch]));
+        if (server_side[epoch] == server_side[epoch - 1])
+          fail($sformatf("server-side tag after rst_n %h repeats the one before it",
+                         server_side[epoch]));
+        old_shutdown_ack(a, server_side[epoch - 1]);
+      end
+      peer_stream(a, 8, epoch);
+      wait_expected(REPLY_TIMEOUT, $sformatf("traffic in epoch %0d", epoch));
+    end
+    $display("resetepoch: first T %h, %h, %h under a key whose halves differ", tags[0], tags[1],
+             tags[2]);
+  endtask
+
+  // Both resets in mid-traffic, cfg_rst_n alone and then rst_n, and rst_n overlapping
+  // cfg_rst_n at every offset, under a key with equal halves.
+  task automatic test_resetboth();
+    kscp_assoc a;
+    kscp_packet reply;
+    logic [31:0] value;
+    bit ok;
+    int step;
+    int boundary;
+    if (!$value$plusargs("overlap_step=%d", step))
+      step = 1;
+    run_case("resetboth");
+    select_key1(EQUAL_KEY);
+    clk_reset_reading_epoch();
+    wait_snapshot();
+    a = new_assoc(16'h0171);
+    reopen(a, 1);
+
+    // both resets in mid-traffic
+    reset_in_traffic(a, 13, 1);
+    expect_epoch("after both resets");
+    wait_snapshot();
+    cfg_read(REG_STATUS, value);
+    if (value[STATUS_KEY0_VALID] !== 1'b0 || value[STATUS_KEY1_VALID] !== 1'b0)
+      fail($sformatf("STATUS %h shows a key valid after both resets", value));
+    peer_init(a, '0, 1, 0, ok);
+    repeat (50) @(negedge clk);
+    expect_counter(COUNT_INIT_NO_KEY, 1, "INIT before a key is written");
+    capture_left[int'({a.handle, 1'b0})] = 1;
+    send_packet(a.client_cookie_echo());
+    wait_capture({a.handle, 1'b0}, 150, reply);
+    if (reply != null)
+      fail("COOKIE-ECHO accepted before a key was written");
+    expect_counter(COUNT_ECHO_BAD_KEY, 1, "COOKIE-ECHO before a key is written");
+    select_key1(EQUAL_KEY);
+    reopen(a, 1);
+
+    // cfg_rst_n alone sets EPOCH to 0, and an rst_n 4 cfg_clk cycles after it ends counts
+    boundary = $rtoi($ceil(4 * 2 * CFG_HALF_NS / period_ns));
+    reset_pulse(1, 0);
+    expect_epoch("after rst_n");
+    reset_pulse(0, 1);
+    expect_epoch("after cfg_rst_n alone");
+    reset_pulse(0, 1);
+    repeat (boundary) @(negedge clk);
+    reset_pulse(1, 0);
+    expect_epoch("rst_n 4 cfg_clk cycles after cfg_rst_n");
+    wait_snapshot();
+    select_key1(EQUAL_KEY);
+    reopen(a, 1);
+
+    // rst_n falling inside cfg_rst_n and rising after it, and the reverse, each after an
+    // rst_n that has made EPOCH 1
+    for (int clk_first = 0; clk_first < 2; clk_first++)
+      for (int stagger = 1; stagger < reset_clk_cycles(); stagger += step) begin
+        repeat (boundary) @(negedge clk);
+        reset_pulse(1, 0);
+        repeat (100) @(negedge clk);
+        reset_overlap(clk_first, stagger);
+        if (clk_first)
+          expect_epoch($sformatf("cfg_rst_n %0d cycles into rst_n", stagger));
+        else
+          expect_epoch($sformatf("rst_n %0d cycles into cfg_rst_n", stagger));
+      end
+    wait_snapshot();
+    select_key1(EQUAL_KEY);
+    reopen(a, 1);
+    peer_stream(a, 8, 14);
+    wait_expected(REPLY_TIMEOUT, "traffic after the overlapping resets");
+  endtask
+
   // PEER AGENT
   // Long peer procedures run in one process and are called through it, which keeps
   // the simulator from copying them into every place they are used.
@@ -2325,6 +2595,7 @@ module kuskokwim_scp_tb;
   localparam int AGENT_INIT      = 2;
   localparam int AGENT_CONFIGURE = 3;
   localparam int AGENT_SNAPSHOT  = 4;
+  localparam int AGENT_REOPEN    = 5;
 
   int        agent_kind;
   int        agent_argument;
@@ -2342,6 +2613,7 @@ module kuskokwim_scp_tb;
         AGENT_HANDSHAKE: open_assoc_body(agent_assoc, agent_argument);
         AGENT_INIT:      init_by_shadow_body(agent_assoc, agent_ok);
         AGENT_CONFIGURE: configure_body(agent_argument / 2, agent_argument % 2);
+        AGENT_REOPEN:    reopen_body(agent_assoc, agent_argument[0]);
         default:         wait_snapshot_body();
       endcase
       agent_pending = 0;
@@ -2374,6 +2646,11 @@ module kuskokwim_scp_tb;
 
   task automatic wait_snapshot();
     agent_call(AGENT_SNAPSHOT, 0);
+  endtask
+
+  task automatic reopen(kscp_assoc a, bit check_first);
+    agent_assoc = a;
+    agent_call(AGENT_REOPEN, check_first);
   endtask
 
   // RUNS
@@ -2471,8 +2748,11 @@ module kuskokwim_scp_tb;
     cookie_flood(160);
   endtask
 
+  // rst_n alone first, so that EPOCH reads 1 and not the 0 of an unmapped address
   task automatic test_regs();
     run_case("regs");
+    reset_pulse(1, 0);
+    wait_snapshot();
     check_register_map();
     check_counters();
   endtask
@@ -2497,6 +2777,8 @@ module kuskokwim_scp_tb;
       "losses":       test_losses();
       "collide":      test_collide();
       "sweep":        test_sweep();
+      "resetepoch":   test_resetepoch();
+      "resetboth":    test_resetboth();
       default:
         fail({"unknown test ", test_name});
     endcase

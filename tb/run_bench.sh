@@ -28,7 +28,8 @@ while [ $# -gt 0 ]; do
   shift
 done
 mkdir -p "$work"
-[ -n "$tests" ] || tests="workload initflood handshake losses collide attack backpressure regs resets sweep"
+[ -n "$tests" ] || tests="workload initflood handshake losses collide attack backpressure regs resets sweep
+  resetepoch resetboth"
 
 # FILE LIST
 if [ -z "$rtl_list" ]; then
