@@ -66,12 +66,15 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/resize_post.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# Timing repair keeps 20 ps of setup in hand from placement on. With none, B's global
+# route ended at +3 ps and its routed layout at +7 ps on an ingress CRC path.
+export SETUP_SLACK_MARGIN = 20
+
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
