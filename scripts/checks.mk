@@ -8,7 +8,7 @@ FLOW_BUILD ?= build/$(REVISION)
 CHECK_RESULTS ?= $(FLOW_BUILD)/orfs/results/asap7/kuskokwim_scp_$(REVISION)/base
 CHECK_WORK ?= build/checks/$(REVISION)
 
-.PHONY: check-scan check-xprop check-slvt check-util check-clocks check-pins check-gating check-bad-inputs
+.PHONY: check-scan check-xprop check-slvt check-util check-clocks check-pins check-gating check-bad-inputs grid-drop
 
 # SCAN CHAINS
 # The routed netlist by default; SCAN_NETLIST=$(FLOW_BUILD)/place.v flushes the placed one.
@@ -83,6 +83,19 @@ PINS_B ?= build/b/final.def
 check-pins:
 	python3 scripts/pin_compare.py $(PINS_A) $(PINS_B)
 
+# GRID DROP
+# Static drop of a layout's grid, fed at the configuration's bumps and loaded with the
+# instance power of an earlier sign-off run, to judge a grid before the layout is built
+# again. The router's own solver read 1.40% on run 07's A where sign-off read 1.71%
+# (VSS), so the grid is solved with OpenROAD, as sign-off does.
+DROP_TOOL ?= openroad
+DROP_DEF ?= $(FLOW_BUILD)/final.def
+DROP_POWER ?= build/signoff/kuskokwim_scp_$(REVISION)/power/instances.tsv
+
+grid-drop:
+	python3 scripts/grid_drop.py signoff/kuskokwim_scp_$(REVISION).toml $(DROP_DEF) $(DROP_POWER) \
+		--tool $(DROP_TOOL) --work $(CHECK_WORK)/grid_drop
+
 # BAD INPUTS
 # Each check must fail on its case in tests/cases/ with status 1, which marks a failed
 # check; status 2 would only mean that it could not run.
@@ -101,3 +114,4 @@ check-bad-inputs:
 	@$(call expect_failure,pins_moved,python3 scripts/pin_compare.py tests/cases/pins_a.def tests/cases/pins_b_moved.def)
 	@$(call expect_failure,pins_north,python3 scripts/pin_compare.py tests/cases/pins_a.def tests/cases/pins_b_north.def)
 	@$(call expect_failure,gating_ungated,python3 scripts/gating_report.py tests/cases/gating_ungated.v --least 70)
+	@$(call expect_failure,grid_missed_feed,python3 scripts/grid_drop.py tests/cases/grid_drop_missed_feed.toml tests/cases/grid_drop_missed_feed.def tests/cases/grid_drop_power.tsv --tool $(DROP_TOOL) --work $(BAD_WORK)/grid_drop)
