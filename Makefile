@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 REVISION ?= a
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: all ci ci-rtl ci-a ci-b ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-model \
 	ci-flow-b ci-early-b ci-floorplan-b bench model units signoff signoff-a signoff-b handoff checks
@@ -89,8 +90,8 @@ checks:
 
 signoff-a:
 	$(MAKE) final REVISION=a
-	signoff run signoff/kuskokwim_scp_a.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/kuskokwim_scp_a.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-b:
 	$(MAKE) final REVISION=b
-	signoff run signoff/kuskokwim_scp_b.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/kuskokwim_scp_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
