@@ -274,3 +274,51 @@ specification, the reference model and the RTL.
        ``cfg_rst_n``.
      - ``resetepoch``, ``resetboth``, ``make model`` (handshake_reset, and its
        counterexample with NEW_TAGS_AFTER_RESET off)
+
+Found in the review of the signed-off layouts
+---------------------------------------------
+
+The layouts of run 07 signed off, but a review of them found three faults of the
+implementation that a chip team would not take. Each is fixed in the flow or the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - The requirements ask for clock gating, but four gates held 2,850 of 21,414
+       registers. Every other register that holds its value took a hold
+       multiplexer, and its clock pin toggled every cycle: about 105,000 cells and
+       148.9 mW of workload power on A.
+     - moderate
+     - Synthesis gates every group of eight or more bits under one enable, the RTL
+       gates the commit unit's port buffers and writes the tag register under an
+       enable, and the floorplan joins every gate's test enable to ``scan_en``.
+       76% of the registers are gated, in about 85,800 cells.
+     - run 08, ``make check-gating`` (fails below 70% of the clk registers), the
+       scan flush with the gates open, sign-off's equivalence and gate-level runs
+   * - L2
+     - Global routing ended with 329 (A) and 488 (B) overflowing tracks, mostly on
+       M6 over the macro row, and detailed routing was left to clear them.
+     - moderate
+     - The macro grids keep M6 at the core's pitch and carry the macros' current up
+       wider M5 straps and a denser M8, with their vertical straps clear of the pin
+       sides, and global routing keeps 10% of M6 in reserve instead of 25%. No
+       overflow is left over the macros. 2 (A) and 3 (B) tracks on M4 remain in one
+       column of the band, and stand as a pending row.
+     - runs 09 and 11, pending row ``route_overflow``
+   * - L3
+     - Sign-off found 9 pins of A's ``scan_en`` tree at up to 0.33 ns of slew at SS,
+       behind one INVx1. The flow's design repair ran under the functional case
+       analysis, in which ``scan_en`` is a constant and its tree has no slew, and the
+       fix was a resize of that one instance by name.
+     - moderate
+     - Design repair after placement and in the ECO round at the end of routing
+       lifts the case analysis of ``scan_en``. The named resize is gone.
+     - ``build/REVISION/scan_en.rpt``, which stops the route stage on a pin over the
+       limit, and sign-off's electrical check in both modes
