@@ -735,15 +735,25 @@ Power grid
 
 M1 to M7 carry signals and M8 and M9 carry power. The grid is M1 and M2 followpins,
 M5 straps (0.12 um, a pair every 2.7 um) that also cross the macros' M4 supply pins,
-M6 straps (0.288 um, every 5.4 um) and M7 straps (0.288 um, every 10.8 um), and a
-mesh of 1.8 um straps on M8 and M9 with a pair every 8 um, so each supply layer is
-45% covered on each net. Over the macros M6 and M7 are twice as dense. Each pair of
-adjacent layers has its own via arrays, with no stacked vias between straps.
+M6 straps (0.288 um, every 5.4 um) and M7 straps (0.288 um, every 10.8 um), M8
+straps of 1.8 um with a pair every 5.6 um, and M9 straps of 1.8 um with a pair every
+8 um. Each pair of adjacent layers has its own via arrays, with no stacked vias
+between straps.
+
+Over a macro M1 to M4 are the macro's own, so M6 is the only horizontal layer left
+to signals, and the table's read data crosses the row on it. Each macro master has
+its own grid: M6 at the core's pitch, M5 straps of 0.216 um and M7 straps of 0.544 um
+every 5.4 um that carry the macro's current up, and no vertical strap within 2.7 um
+of either side of the macro, where its pins are. Global routing keeps 10% of M6 in
+reserve instead of the platform's 25% (run 09).
 
 The slice is fed from the chip's bumps through its M9 straps. We take bumps on a
-40 um grid on each rail, VDD and VSS 20 um apart in x and placed centrally over the
-die, with a strap of the right net under every bump's centre and each pad taken as
-three feed points 3 um apart along it. The integration notes give the coordinates.
+40 um grid on each rail, VSS and VDD 20 um apart in x, centred over the core, as
+many columns and rows as fit: seven VSS and six VDD columns, five rows over A and
+four over B. A strap of the right net lies under every bump's centre, and each pad
+is taken as three feed points 3 um apart along it. ``scripts/bump_grid.py`` writes
+them into the sign-off configurations, and the integration notes give the
+coordinates.
 
 The static IR drop limit is 2% of 0.7 V, 14 mV on each rail at TT, measured from the
 slice's M9 feed points. It is the slice's share only, since the chip's grid above
