@@ -90,6 +90,16 @@ the FF Liberty in place of the SS one, the readback of A ended with exit status 
    FAIL SS max slack of m_axis_tdata[7], view minus flat within -10 to +2 ps: flat 225.4, view 462.7
    readback kuskokwim_scp_a: 9 passed, 14 failed
 
+Views of the run 11 layouts
+---------------------------
+
+The views were built again from the clock-gated layouts of run 11 (copies of that
+run's build folders, commit 4673f44, no layout stage rebuilt), with the same commands
+on three threads while both sign-off runs went on beside them: 3 min 55 s for A and
+4 min 13 s for B. Both readbacks passed, 23 checks each, every port path within the
+tolerance. The mean ``clk`` arrival at SS is now 291.4 ps on A (the integration notes'
+generated tables, made by ``make integration-tables LAYOUT_RUN=11``).
+
 Not checked
 -----------
 
