@@ -88,15 +88,23 @@ figure                                     A, 07            A, 09            B, 
 =========================================  ===============  ===============  ===============  ===============
 overflow at the end of the global route    315              29               604              11
 detailed routing violations                0                0                0                0
-static drop, VDD / VSS                     1.17% / 1.71%    1.21% / 1.51%    1.36% / 1.47%    1.17% / 1.60%
+static drop, VDD / VSS, estimate           -                1.21% / 1.51%    -                1.17% / 1.60%
+static drop, VDD / VSS, sign-off           1.17% / 1.71%    1.21% / 1.51%    1.36% / 1.47%    1.15% / 1.60%
 =========================================  ===============  ===============  ===============  ===============
 
-Run 07's drop is its sign-off figure. Run 09's is our estimate (``make grid-drop``,
-``scripts/grid_drop.py``): the new grid on run 07's placement, loaded with run 07's
-instance power and the specification's macro power, fed at the bumps of the sign-off
-configurations and solved by OpenROAD with the kit's resistances, as sign-off does.
-The script gives exactly run 07's sign-off figures on run 07's final A (1.17% and
-1.71%). The router's own solver read 1.13% and 1.40% there, so it is not used.
+The estimate (``make grid-drop``, ``scripts/grid_drop.py``) is the new grid on run 07's
+placement, loaded with run 07's instance power and the specification's macro power,
+fed at the bumps of the sign-off configurations and solved by OpenROAD with the kit's
+resistances, as sign-off does. It gives exactly run 07's sign-off figures on run 07's
+final A (1.17% and 1.71%). The router's own solver read 1.13% and 1.40% there, so it
+is not used. The sign-off figures of run 09 come from ``signoff run ... --only ir`` on
+the rebuilt layouts (build/so_ir_a and build/so_ir_b, which also ran power on the
+workload: 148 mW on A and 149 mW on B).
+
+.. code-block:: text
+
+   A: PASS  ir           2 of 2 items passed, 1609 s
+   B: PASS  ir           2 of 2 items passed, 1699 s
 
 Overflow that remains
 ---------------------
@@ -121,11 +129,14 @@ scope.
 Not checked
 -----------
 
-- Sign-off was not run on the rebuilt layouts, so timing, DRC (the M8 spacing equals the
-  kit's rule for wide straps) and LVS are open. The flow's own timer gives A a hold
-  slack of -0.15 ps after the ECO round of the route stage (run 07: +12.8 ps), and B
-  +13.3 ps; A's ECO round also repaired slew on 30 pins (worst hold20830/Y, 392 ps).
-- The drop estimate rests on run 07's power, not on the rebuilt netlists.
+- Of the sign-off only the drop (with its power) was run on the rebuilt layouts, so
+  timing, DRC (the M8 spacing equals the kit's rule for wide straps) and LVS are open.
+  The flow's own timer gives A a hold slack of -0.15 ps after the ECO round of the
+  route stage (run 07: +12.8 ps), and B +13.3 ps. A's ECO round also repaired slew on
+  30 pins (worst hold20830/Y, 392 ps).
+- The estimate rests on run 07's power and placement, not on the rebuilt netlists.
+- ``doc/spec.rst`` still describes run 06's grid under Power grid.
+
 - ``doc/spec.rst`` still describes run 06's grid under Power grid.
 
 On the clock-gated outlines
