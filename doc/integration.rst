@@ -119,9 +119,9 @@ neighbour meets its budget when its own registers are clocked at that mean arriv
 The hand-off constraints (``kuskokwim_scp_REVISION.MODE.CORNER.sdc``) carry the same
 budgets as plain numbers that count from the clock's edge at the block's pin, with
 an ideal edge there. The mean arrival is added to every input delay and taken off
-every output delay. On revision A of run 07 at SS, for example, the mean arrival of
-``clk`` is 243 ps, so ingress reads ``set_input_delay -clock clk -max 643.0`` for its
-budget of 400 ps, and egress ``set_output_delay -clock clk -max 257.0`` for 500 ps.
+every output delay. On revision A of run 11 at SS, for example, the mean arrival of
+``clk`` is 291.4 ps, so ingress reads ``set_input_delay -clock clk -max 691.4`` for its
+budget of 400 ps, and egress ``set_output_delay -clock clk -max 208.6`` for 500 ps.
 The arrival differs by corner, so there is one file for each mode and corner, and
 each states its arrivals in its first lines:
 
@@ -271,12 +271,12 @@ Software rules
 Differences between A and B
 ---------------------------
 
-- Outline: B's die is lower by a strip taken from the logic band (8.64 um in run 07),
+- Outline: B's die is lower by a strip taken from the logic band (8.64 um in run 11),
   and its macro row sits that much lower. Width, origin, the south edge and every
   pin are the same.
-- Utilization: 52.2% at the start and 56.3% after routing in A, 56.1% and 60.9% in
-  B (run 07).
-- Bumps: the grid is centred on each die, so B's rows lie half the strip lower (see
+- Utilization: 52.4% at the start and 58.5% after routing in A, 56.6% and 63.3% in
+  B (run 11).
+- Bumps: the grid is centred on each core, with five rows over A and four over B (see
   the generated supply table).
 - Timing: the netlists differ in their buffers and clock trees, so the Liberty views,
   the clock arrivals and the hand-off constraints differ. Both met every corner in

@@ -87,5 +87,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 # extraction showed 68 ps of slew slack, so the flow's figure is not taken at its word.
 export ECO_SLEW_MARGIN = 30
 
+# The same round repairs timing with the margins of the earlier stages. Detailed routing
+# left A's hold at -2.2 ps into a table macro's write data, which sign-off read as
+# -5.4 ps at FF (run 11's first sign-off of A).
+export ECO_REPAIR = 1
+
 # FINISH
 export USE_FILL = 0
