@@ -144,13 +144,14 @@ On the clock-gated outlines
 
 The same grid and reserve were then used on the clock-gated netlist and its smaller
 outlines (run 08), with 20 ps of setup margin in repair. The first pass of global
-routing ends with 2 tracks on A and 3 on B, all on M4 and M2 in the band, none over the
-macro row:
+routing ended with 2 tracks on A and 3 on B in the builds of commit d2ead05, and with 7
+and 15 in the clean builds of run 11 (commit aa93060), nearly all on M2 and M4 in the
+band:
 
 .. code-block:: text
 
-   A  M4   774258   349117   45.09%   1 / 0 / 2      Total  1 / 0 / 2
-   B  M4   718719   348443   48.48%   1 / 0 / 2      Total  1 / 0 / 3
+   run 11, A   M2 1   M4 4   M5 2                Total  2 / 1 / 7
+   run 11, B   M2 6   M3 1   M4 7   M6 1         Total  3 / 1 / 15
 
 After the repairs of the global route step, 6 gcell edges of A stay one track over the
 adjusted capacity, each with free tracks below the raw capacity, and detailed routing

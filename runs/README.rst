@@ -19,7 +19,13 @@ run   what                        reached      WNS     TNS    hold   overflow  D
 06    grid trials on run 05       grid         -       -      -      -         -      -
 07    sign-off of A               GDS          +31.2   0      +11.4  329       0      18,074
 07    sign-off of B               GDS          +35.5   0      +8.5   488       0      18,196
-08    hand-off views of run 07    views        -       -      -      -         -      -
+08    clock gating, first builds  GDS          +37.9*  0      +3.2*  347, 353  0      16,966*
+09    grid over the macro row     GDS          -       -      -      15, 9     0      -
+10    hand-off views              views        -       -      -      -         -      -
+11    sign-off of A               GDS          +57.8   0      +15.1  7         0      17,202
+11    sign-off of B               running      -       -      -      15        -      -
 ====  ==========================  ===========  ======  =====  =====  ========  =====  ======
 
-\* estimates of the synthesis tool before layout, ideal clocks.
+\* estimates of the synthesis tool before layout, ideal clocks; in run 08, the whole
+sign-off of the first gated B (before the reset epoch, its RTL check failed on a layout
+older than the RTL). Overflow is that of global routing's first pass, A and B.

@@ -3,19 +3,19 @@ kuskokwim_scp_a,bench_beats_per_kcycle,1000
 kuskokwim_scp_a,bench_cycles,48654
 kuskokwim_scp_a,bench_cycles_per_initack,12
 kuskokwim_scp_a,bench_latency_cycles,12
-kuskokwim_scp_a,cell_area_um2,18073.7
-kuskokwim_scp_a,core_area_um2,45944.8
-kuskokwim_scp_a,die_area_um2,47853.8
-kuskokwim_scp_a,excepted_endpoints,1934
+kuskokwim_scp_a,cell_area_um2,17202.5
+kuskokwim_scp_a,core_area_um2,42914.9
+kuskokwim_scp_a,die_area_um2,44761.8
+kuskokwim_scp_a,excepted_endpoints,1998
 kuskokwim_scp_a,exceptions,16
-kuskokwim_scp_a,hold_slack_ns,0.011359
+kuskokwim_scp_a,hold_slack_ns,0.015069
 kuskokwim_scp_a,max_delays_ns,1
 kuskokwim_scp_a,period_ns,1
-kuskokwim_scp_a,power_mw,148.866
-kuskokwim_scp_a,setup_slack_ns,0.03124
-kuskokwim_scp_a,synth_cells,105436
-kuskokwim_scp_a,timed_endpoints,89848
-kuskokwim_scp_a,wire_length_um,1.02674e+06
+kuskokwim_scp_a,power_mw,135.427
+kuskokwim_scp_a,setup_slack_ns,0.057817
+kuskokwim_scp_a,synth_cells,85765
+kuskokwim_scp_a,timed_endpoints,94062
+kuskokwim_scp_a,wire_length_um,940184
 kuskokwim_scp_b,bench_beats_per_kcycle,1000
 kuskokwim_scp_b,bench_cycles,48654
 kuskokwim_scp_b,bench_cycles_per_initack,12
