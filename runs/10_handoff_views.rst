@@ -93,12 +93,13 @@ the FF Liberty in place of the SS one, the readback of A ended with exit status 
 Views of the run 11 layouts
 ---------------------------
 
-The views were built again from the clock-gated layouts of run 11 (copies of that
-run's build folders, commit 4673f44, no layout stage rebuilt), with the same commands
-on three threads while both sign-off runs went on beside them: 3 min 55 s for A and
-4 min 13 s for B. Both readbacks passed, 23 checks each, every port path within the
-tolerance. The mean ``clk`` arrival at SS is now 291.4 ps on A (the integration notes'
-generated tables, made by ``make integration-tables LAYOUT_RUN=11``).
+The views were built again from the clock-gated layouts that run 11 signs off
+(copies of that run's build folders, commit aa93060, no layout stage rebuilt), with
+the same commands on three threads while B's sign-off went on beside them: 4 min 24 s
+for A and 4 min 13 s for B. Both readbacks passed, 23 checks each, every port path
+within the tolerance. The mean ``clk`` arrival at SS is now 291.4 ps on A (the
+integration notes' generated tables, made by ``make integration-tables
+LAYOUT_RUN=11``).
 
 Not checked
 -----------

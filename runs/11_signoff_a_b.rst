@@ -70,5 +70,5 @@ SLVT 8.7% (A) and 6.2% (B), starting utilization 52.4% and 56.6%, both clocks'
 reports at SS and FF, the gated share (76.0% of the clk registers) and B's pins
 against A's.
 
-Not checked here: the hand-off views of these layouts (run 10 built them from the
-first attempt's layouts, which differ), and CI in its new form as a whole.
+The hand-off views of these layouts were built and read back (run 10). Not checked
+here: CI in its new form as a whole.
