@@ -280,6 +280,6 @@ Differences between A and B
   the generated supply table).
 - Timing: the netlists differ in their buffers and clock trees, so the Liberty views,
   the clock arrivals and the hand-off constraints differ. Both met every corner in
-  the slack check of run 11, A with 57.8 ps of setup slack at SS.
+  the sign-off of run 11, A with 57.8 ps of setup slack at SS and B with 44.0 ps.
 - The scan chains have the same lengths but a different order of registers.
 - RTL, registers, constraints and software rules are the same.

@@ -30,7 +30,7 @@ Second attempt (commit aa93060)
 ``make -j2 signoff-a signoff-b SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`` rebuilt both
 revisions (about 8 minutes each) and ran both sign-offs. B's run was stopped by a
 mistake of ours 3 minutes in (a process kill that matched it), and was started again
-on the same build at six jobs. A's run took 106 minutes.
+on the same build at six jobs; the recorded figures are those of that run. A's run took 106 minutes.
 
 Revision A signs off:
 
@@ -59,10 +59,29 @@ mutants                28 of 30 and 20 of 20 caught
 coverage               96.9% of lines, 95.4% of branches
 =====================  ========================================================
 
-Revision B's second run was still going when this record was written. Its slack,
-electrical, corners, macros, equivalence, RTL, bench, crossings, placement and LVS
-checks had passed; the rest is open, and B is not signed off on this commit until that
-run ends with SIGNOFF PASS.
+Revision B, run again on the same build at six jobs (93 minutes), signs off too:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS kuskokwim_scp_b: 28 passed; not applicable: frozen, antenna,
+                rebuilt, levels, faults, record
+
+=====================  ========================================================
+item, revision B       figure
+=====================  ========================================================
+setup, func, SS        +44.0 ps, u_rewrite.u_classifier.open_tag[10] to a bank's row_q[1]
+hold, worst corner     +13.9 ps (FF)
+static drop            1.58% VDD, 1.27% VSS, at table macros of bank 1
+workload power         135.4 mW (149.0 in run 07)
+cell area, routed      17,241 um2
+die                    42,524 um2, 259.038 x 164.160 um
+clk skew, port skew    56 ps, 17 ps
+mutants                28 of 30 and 20 of 20 caught
+=====================  ========================================================
 
 The project's own checks (``make checks``) passed on both layouts of commit aa93060:
 the four-state reset check, the scan flush of 16 chains with the clock gates open,

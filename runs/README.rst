@@ -23,7 +23,7 @@ run   what                        reached      WNS     TNS    hold   overflow  D
 09    grid over the macro row     GDS          -       -      -      15, 9     0      -
 10    hand-off views              views        -       -      -      -         -      -
 11    sign-off of A               GDS          +57.8   0      +15.1  7         0      17,202
-11    sign-off of B               running      -       -      -      15        -      -
+11    sign-off of B               GDS          +44.0   0      +13.9  15        0      17,241
 ====  ==========================  ===========  ======  =====  =====  ========  =====  ======
 
 \* estimates of the synthesis tool before layout, ideal clocks; in run 08, the whole

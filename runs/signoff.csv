@@ -20,16 +20,16 @@ kuskokwim_scp_b,bench_beats_per_kcycle,1000
 kuskokwim_scp_b,bench_cycles,48654
 kuskokwim_scp_b,bench_cycles_per_initack,12
 kuskokwim_scp_b,bench_latency_cycles,12
-kuskokwim_scp_b,cell_area_um2,18196.4
-kuskokwim_scp_b,core_area_um2,43676
-kuskokwim_scp_b,die_area_um2,45547.6
-kuskokwim_scp_b,excepted_endpoints,1934
+kuskokwim_scp_b,cell_area_um2,17241
+kuskokwim_scp_b,core_area_um2,40714.1
+kuskokwim_scp_b,die_area_um2,42523.7
+kuskokwim_scp_b,excepted_endpoints,1998
 kuskokwim_scp_b,exceptions,16
-kuskokwim_scp_b,hold_slack_ns,0.008474
+kuskokwim_scp_b,hold_slack_ns,0.013915
 kuskokwim_scp_b,max_delays_ns,1
 kuskokwim_scp_b,period_ns,1
-kuskokwim_scp_b,power_mw,148.98
-kuskokwim_scp_b,setup_slack_ns,0.035493
-kuskokwim_scp_b,synth_cells,105436
-kuskokwim_scp_b,timed_endpoints,89848
-kuskokwim_scp_b,wire_length_um,1.05149e+06
+kuskokwim_scp_b,power_mw,135.352
+kuskokwim_scp_b,setup_slack_ns,0.043958
+kuskokwim_scp_b,synth_cells,85765
+kuskokwim_scp_b,timed_endpoints,94062
+kuskokwim_scp_b,wire_length_um,961617
