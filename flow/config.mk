@@ -46,6 +46,12 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_CHANNEL_UM = 8.0
 export MACRO_STACK_GAP_UM = 0.48
+# Placement guides (flow/macros.tcl): global placement keeps the table's two pin
+# channels at most 40% full and a 10.8 um band under the hold and egress macros at most
+# 50%, leaving tracks for the wires that pass there (run 12).
+export MACRO_BAND_UM = 10.8
+export MACRO_CHANNEL_DENSITY = 40
+export MACRO_BAND_DENSITY = 50
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
@@ -55,6 +61,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_pre.tcl
 export SCAN_CHAINS = 16
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl

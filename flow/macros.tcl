@@ -39,23 +39,32 @@ if {[llength $table] != 12 || [llength $ring] != 2 || [llength $hold] != 2 || [l
 # Association table, west end: two pairs of columns, three macros high. A bank's two
 # halves sort next to each other and share one channel, bank 0 at the top. Stacked
 # macros keep a gap, or the router cannot reach the lowest pin of the upper one.
+# The spare width of the row widens the second pair's channel: the read multiplexers
+# of all six banks sit there, and with the hold buffers that repair adds on the
+# macros' inputs its vertical tracks ran out in global routing (run 11).
 set table_width 16.72
 set table_height 21.6
+set buffer_width 16.72
+set buffer_height 84.0
 set gap $::env(MACRO_STACK_GAP_UM)
+set spare [expr {$core_right - $core_left - 2 * (2 * $table_width + $channel) - 4 * (2 * $buffer_width + $channel)}]
+if {$spare < 0} {
+  error "macro row: the core is [expr {-$spare}] um too narrow for the macros and their channels"
+}
+puts [format "macro row: %.3f um spare, given to the table's second channel" $spare]
 foreach {low high} $table index {0 1 2 3 4 5} {
   set pair [expr {$index / 3}]
   set row [expr {$index % 3}]
   set x [expr {$core_left + $pair * (2 * $table_width + $channel)}]
+  set pair_channel [expr {$pair == 1 ? $channel + $spare : $channel}]
   set y [expr {$core_top - ($row + 1) * $table_height - $row * $gap}]
   place_at $block $low $x $y MY
-  place_at $block $high [expr {$x + $table_width + $channel}] $y R0
+  place_at $block $high [expr {$x + $table_width + $pair_channel}] $y R0
 }
 
 # Egress four at the east end, flush with the core's east edge, with the descriptor
-# ring's pair and the hold pair west of them. The spare width of the row lies between
-# table and hold pair.
-set buffer_width 16.72
-set buffer_height 84.0
+# ring's pair and the hold pair west of them. The hold pair's west macro abuts the
+# table's last column back to back, neither with pins on that side.
 set pair_width [expr {2 * $buffer_width + $channel}]
 set y [expr {$core_top - $buffer_height}]
 set x [expr {$core_right - 2 * $pair_width}]
@@ -73,3 +82,32 @@ place_at $block [lindex $ring 1] [expr {$x + $table_width + $channel}] $ring_y R
 set x [expr {$core_right - 4 * $pair_width}]
 place_at $block [lindex $hold 0] $x $y MY
 place_at $block [lindex $hold 1] [expr {$x + $buffer_width + $channel}] $y R0
+
+# PLACEMENT GUIDES
+# Areas where global placement holds at most a share of cells, so that it leaves tracks
+# for the wires that pass; flow/detail_place_pre.tcl removes them before detailed
+# placement. In run 11 global routing overflowed by a track in two kinds of place:
+# - In the table's pin channels, and over the second pair's west macro between
+#   stacked macros. The placer had put the read multiplexers of all six banks in the
+#   second channel, so the first pair's read data crossed that macro and ran down the
+#   channel beside the macros' own wires and hold buffers. Capped, the channels keep
+#   the address and write registers beside the pins, and the multiplexers go below the
+#   table, where each channel's data arrives straight down.
+# - On M2 and M4 just below the hold and egress macros, where the wires of the cells
+#   under them turn into the pin channels and round the hold pair's east corner, and
+#   where the egress output multiplexers stood densest.
+proc placement_guide {name x0 y0 x1 y1 percent} {
+  create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $percent
+  puts [format "guide %s: %.3f %.3f to %.3f %.3f um, at most %s%% cells" $name $x0 $y0 $x1 $y1 $percent]
+}
+set table_bottom [expr {$core_top - 3 * $table_height - 2 * $gap}]
+foreach pair {0 1} {
+  set x [expr {$core_left + $pair * (2 * $table_width + $channel) + $table_width}]
+  set pair_channel [expr {$pair == 1 ? $channel + $spare : $channel}]
+  placement_guide "table channel $pair" $x $table_bottom [expr {$x + $pair_channel}] $core_top \
+    $::env(MACRO_CHANNEL_DENSITY)
+}
+set band [expr {$::env(MACRO_BAND_UM)}]
+set band_top [expr {$core_top - $buffer_height}]
+placement_guide "band under the hold and egress macros" [expr {$core_right - 4 * $pair_width}] \
+  [expr {$band_top - $band}] $core_right $band_top $::env(MACRO_BAND_DENSITY)

@@ -198,13 +198,21 @@ def floorplan_checks(design, settings, sizes, revision, report):
                 report.fail("macros", f"{first} overlaps {second}")
 
     # Each pin edge faces a channel of the planned width with a partner facing back.
+    # One channel, the table's second, also takes the row's spare width.
     channel = float(settings["MACRO_CHANNEL_UM"])
     columns = sorted({(round(box[0], 3), round(box[2], 3), box[4]) for box in boxes.values()})
-    for left, right, orient in columns:
-        if orient == "FN":
-            partners = [c for c in columns if c[2] == "N" and abs(c[0] - right - channel) < 0.01]
-            if not partners:
-                report.fail("channels", f"the mirrored column at x {left:.3f} has no R0 column {channel} um east of it")
+    pairs = [c for c in columns if c[2] == "FN"]
+    spare = (core[2] - core[0]) - sum(c[1] - c[0] for c in columns) - channel * len(pairs)
+    wide = []
+    for left, right, orient in pairs:
+        gaps = [c[0] - right for c in columns if c[2] == "N" and c[0] - right > -0.001]
+        width = min(gaps) if gaps else None
+        if width is None or width < channel - 0.01:
+            report.fail("channels", f"the mirrored column at x {left:.3f} has no R0 column {channel} um east of it")
+        elif abs(width - channel) > 0.01:
+            wide.append((left, width))
+    if len(wide) > 1 or any(abs(width - channel - spare) > 0.01 for left, width in wide):
+        report.fail("channels", "channels wider than planned: " + ", ".join(f"{width:.3f} um east of the column at x {left:.3f}" for left, width in wide) + f", where only one may take the row's spare {spare:.3f} um")
     report.note("macro row", f"{len(boxes)} macros, row bottom at {row_bottom:.3f} um, band {row_bottom - core[1]:.3f} um high")
     return core, boxes
 
