@@ -309,9 +309,12 @@ implementation that a chip team would not take. Each is fixed in the flow or the
      - The macro grids keep M6 at the core's pitch and carry the macros' current up
        wider M5 straps and a denser M8, with their vertical straps clear of the pin
        sides, and global routing keeps 10% of M6 in reserve instead of 25%. No
-       overflow is left over the macros. 7 (A) and 15 (B) tracks, mostly on M2 and
-       M4 in the band under the hold pair, remain, and stand as a pending row.
-     - runs 09 and 11, pending row ``route_overflow``
+       overflow is left over the macros. The table's second pin channel takes the
+       row's spare width, and global placement keeps the table's channels at most 40%
+       and a band under the hold and egress macros at most 50% full. A's global
+       routing ends with no overflow; B's first pass and the end of its step leave
+       two gcell edges one track over, and stand as a pending row.
+     - runs 09, 11 and 12, pending row ``route_overflow``
    * - L3
      - Sign-off found 9 pins of A's ``scan_en`` tree at up to 0.33 ns of slew at SS,
        behind one INVx1. The flow's design repair ran under the functional case

@@ -119,9 +119,9 @@ neighbour meets its budget when its own registers are clocked at that mean arriv
 The hand-off constraints (``kuskokwim_scp_REVISION.MODE.CORNER.sdc``) carry the same
 budgets as plain numbers that count from the clock's edge at the block's pin, with
 an ideal edge there. The mean arrival is added to every input delay and taken off
-every output delay. On revision A of run 11 at SS, for example, the mean arrival of
-``clk`` is 291.4 ps, so ingress reads ``set_input_delay -clock clk -max 691.4`` for its
-budget of 400 ps, and egress ``set_output_delay -clock clk -max 208.6`` for 500 ps.
+every output delay. On revision A of run 12 at SS, for example, the mean arrival of
+``clk`` is 289.9 ps, so ingress reads ``set_input_delay -clock clk -max 689.9`` for its
+budget of 400 ps, and egress ``set_output_delay -clock clk -max 210.1`` for 500 ps.
 The arrival differs by corner, so there is one file for each mode and corner, and
 each states its arrivals in its first lines:
 
@@ -271,15 +271,15 @@ Software rules
 Differences between A and B
 ---------------------------
 
-- Outline: B's die is lower by a strip taken from the logic band (8.64 um in run 11),
+- Outline: B's die is lower by a strip taken from the logic band (8.64 um in runs 11 and 12),
   and its macro row sits that much lower. Width, origin, the south edge and every
   pin are the same.
-- Utilization: 52.4% at the start and 58.5% after routing in A, 56.6% and 63.3% in
-  B (run 11).
+- Utilization: 52.3% at the start and 58.7% after routing in A, 56.5% and 63.8% in
+  B (run 12).
 - Bumps: the grid is centred on each core, with five rows over A and four over B (see
   the generated supply table).
 - Timing: the netlists differ in their buffers and clock trees, so the Liberty views,
   the clock arrivals and the hand-off constraints differ. Both met every corner in
-  the sign-off of run 11, A with 57.8 ps of setup slack at SS and B with 44.0 ps.
+  the sign-off of run 12, A with 54.8 ps of setup slack at SS and B with 57.6 ps.
 - The scan chains have the same lengths but a different order of registers.
 - RTL, registers, constraints and software rules are the same.

@@ -676,8 +676,9 @@ The outline as built comes from the clock-gated netlist (run 08). The 20 macros 
 13,483 um2. After the scan flops are swapped in, the cells take 15,123 um2 at the
 floorplan, and the taps about 0.43% of the core. At 52% revision A's core is
 13,483 + (15,123 + 182) / 0.52 = 42,915 um2, which at 1.5:1 is 254.718 x 168.48 um
-(4,717 sites wide, and 78 times the 2.16 um step high). The macro row of twelve columns and six channels is
-248.64 um wide, 6.08 um less than the core. Revision B keeps the width and at 56% takes
+(4,717 sites wide, and 78 times the 2.16 um step high). The macro row of twelve columns and six channels of
+8 um is 248.64 um wide, 6.078 um less than the core; that spare width widens the
+association table's second channel to 14.078 um (run 12). Revision B keeps the width and at 56% takes
 13,483 + (15,123 + 173) / 0.56 = 40,797 um2, so its core is 159.84 um high (56.2%). The die
 adds a 2.16 um margin on each side.
 
@@ -698,9 +699,10 @@ column and its own channel, 232 um, which does not fit.
    * - north row, flush with the top, 87 um
      - from west to east: association table (4 columns of 4 macros, two mirrored
        pairs), hold pair, egress four (two mirrored pairs)
-   * - pin channels, 8 um
+   * - pin channels, 8 um (the table's second 14.078 um)
      - each pair's address and write-data registers with their hold delay cells,
-       taps placed by script
+       taps placed by script; global placement keeps the table's two channels at
+       most 40% full, so the read multiplexers go below the table
    * - south band, 60 um, full width
      - ingress registers and CRC check at the west end, walker, lookup with the
        table's read-data registers under the table, rewrite lanes, hold control and
@@ -718,7 +720,9 @@ coordinates. Macros keep R0 or MY only, since their pins are on M4 along one ver
 edge, and they are placed by script relative to the core's top edge, so revision B
 moves them down with its outline. Rows in channels narrower than 14 um get no taps
 from the stock command, so taps are placed there by script within 30 um of every
-cell.
+cell. Global placement also keeps a 10.8 um band under the hold and egress macros at
+most 50% full, where wires turn into the pin channels. Both guides lead global
+placement only and are removed before detailed placement (``flow/macros.tcl``, run 12).
 
 Revision B keeps the width and the west, east and south pins, and gives up a
 full-width north strip. At 56% its core is 14,205 + 9,400 / 0.56 = 30,990 um2, so with
@@ -726,7 +730,7 @@ the width held at 220 um its height is 140.9 um, about 6 um (4%) lower than A. T
 strip comes entirely out of the band, from about 13,000 um2 to 11,900 um2, so B's band
 and not the 56% limits closure. Band density is judged in both revisions at the first
 placement, and logic off the beat's path (free-record map, sweep, register port, hold
-control) moves into the channels and the spare width of the north row. A check in CI
+control) moves into the channels. A check in CI
 holds the placed design to these figures (utilization, keep-outs, pin sides, macro
 orientation, chains, routing layers) and reports band density per revision.
 

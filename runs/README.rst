@@ -24,6 +24,9 @@ run   what                        reached      WNS     TNS    hold   overflow  D
 10    hand-off views              views        -       -      -      -         -      -
 11    sign-off of A               GDS          +57.8   0      +15.1  7         0      17,202
 11    sign-off of B               GDS          +44.0   0      +13.9  15        0      17,241
+12    guide trials on run 11      routing      -       -      -      0, 2      -      -
+12    sign-off of A               GDS          +54.8   0      +13.8  0         0      17,113
+12    sign-off of B               GDS          +57.6   0      +14.0  2         0      17,203
 ====  ==========================  ===========  ======  =====  =====  ========  =====  ======
 
 \* estimates of the synthesis tool before layout, ideal clocks; in run 08, the whole
