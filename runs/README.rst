@@ -27,6 +27,8 @@ run   what                        reached      WNS     TNS    hold   overflow  D
 12    guide trials on run 11      routing      -       -      -      0, 2      -      -
 12    sign-off of A               GDS          +54.8   0      +13.8  0         0      17,113
 12    sign-off of B               GDS          +57.6   0      +14.0  2         0      17,203
+13    release of A (518aa31)      GDS          +54.8   0      +13.8  0         0      17,113
+13    release of B (518aa31)      killed       -       -      -      2         -      -
 ====  ==========================  ===========  ======  =====  =====  ========  =====  ======
 
 \* estimates of the synthesis tool before layout, ideal clocks; in run 08, the whole
