@@ -77,7 +77,9 @@ ci-floorplan-b: ci-flow-b
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each, and the
-# project's own checks.
+# project's own checks, one after another even under -j: two whole sign-off runs side
+# by side outgrew the 47 GB of the build machine twice (runs 13 and 14).
+.NOTPARALLEL: signoff
 signoff: signoff-a signoff-b checks
 
 # The project's own checks of what the sign-off command does not measure.
