@@ -29,7 +29,13 @@ run   what                        reached      WNS     TNS    hold   overflow  D
 12    sign-off of B               GDS          +57.6   0      +14.0  2         0      17,203
 13    release of A (518aa31)      GDS          +54.8   0      +13.8  0         0      17,113
 13    release of B (518aa31)      killed       -       -      -      2         -      -
+14    release of A (0b9726c)      GDS          +54.8   0      +13.8  0         0      17,113
+14    release of B (0b9726c)      killed       -       -      -      2         -      -
+14    release of A (v1.0)         GDS          +54.8   0      +13.8  0         0      17,113
+14    release of B (v1.0)         GDS          +57.6   0      +14.0  2         0      17,203
 ====  ==========================  ===========  ======  =====  =====  ========  =====  ======
+
+Run 14's rows marked v1.0 are commit 8741e88, tagged ``v1.0``.
 
 \* estimates of the synthesis tool before layout, ideal clocks; in run 08, the whole
 sign-off of the first gated B (before the reset epoch, its RTL check failed on a layout
