@@ -28,13 +28,15 @@ ci-model:
 	python3 model/test_model.py
 
 # CONTINUOUS INTEGRATION
-# Three parts run two at a time: the function checks, revision A and revision B. Each
+# Three parts run side by side: the function checks, revision A and revision B. Each
 # revision is placed, and its placed DEF gets the early sign-off and the floorplan check.
-# A's placed netlist is also proved equal to the RTL. One after another, the parts would
-# take CI well past 20 minutes. Each part is a make of its own on one job, because the
-# layout flow's stages must not run in parallel.
+# A's placed netlist is also proved equal to the RTL. Two at a time, B's part waited for
+# the function checks and CI took 18 to 22 minutes; one after another, well past 20.
+# Each part is a make of its own on one job, because the layout flow's stages must not
+# run in parallel. The three together take 16 threads (8 for the sign-off command's
+# function checks, 4 for each layout).
 ci:
-	$(MAKE) -j 2 --output-sync=recurse ci-rtl ci-a ci-b
+	$(MAKE) -j 3 --output-sync=recurse ci-rtl ci-a ci-b
 
 ci-rtl:
 	$(MAKE) -j 1 ci-model ci-function
