@@ -33,6 +33,9 @@ run   what                        reached      WNS     TNS    hold   overflow  D
 14    release of B (0b9726c)      killed       -       -      -      2         -      -
 14    release of A (v1.0)         GDS          +54.8   0      +13.8  0         0      17,113
 14    release of B (v1.0)         GDS          +57.6   0      +14.0  2         0      17,203
+15    egress guide trials on 14   routing      -       -      -      0, 1      -      -
+15    sign-off of A (dc29508)     GDS          +54.8   0      +13.8  0         0      17,113
+15    sign-off of B (dc29508)     failed       +52.4   0      +13.8  1         0      17,304
 ====  ==========================  ===========  ======  =====  =====  ========  =====  ======
 
 Run 14's rows marked v1.0 are commit 8741e88, tagged ``v1.0``.
