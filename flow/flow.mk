@@ -28,7 +28,7 @@ final: $(FLOW_BUILD)/final.def
 # Files whose content each stage reads, and the sections of the flow settings it takes.
 STAGE_FILES_synth = $(FLOW_SOURCES) constraints/func.sdc tools/synth.tcl
 STAGE_FILES_floorplan = $(FLOW_BUILD)/synth.v constraints/func.sdc flow/setrc.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-STAGE_FILES_place = flow/scan_stitch.tcl flow/detail_place_pre.tcl flow/dont_use.tcl flow/resize_pre.tcl flow/resize_post.tcl
+STAGE_FILES_place = flow/scan_stitch.tcl flow/detail_place_pre.tcl flow/dont_use.tcl flow/resize_pre.tcl flow/resize_post.tcl flow/port_buffers.tcl
 STAGE_FILES_cts = flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_EDITS = $(wildcard eco/route_$(REVISION).tcl)
 STAGE_FILES_route = flow/global_route_pre.tcl flow/eco.tcl flow/scan_en_report.tcl $(ROUTE_EDITS)
