@@ -88,6 +88,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 
 # The ECO round after detailed routing repairs slew and load on the extracted wires with
 # 30% in hand. Sign-off still found 9 pins of A up to 0.33 ns at SS where the flow's own
