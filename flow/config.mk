@@ -52,6 +52,16 @@ export MACRO_STACK_GAP_UM = 0.48
 export MACRO_BAND_UM = 10.8
 export MACRO_CHANNEL_DENSITY = 40
 export MACRO_BAND_DENSITY = 50
+# Revision B also holds its two egress pin channels to 40% cells in global placement.
+# In run 12 B's global route kept one track over on an edge of the first egress
+# channel, whose cells filled 73% to 81% of it beside the pins of two macros. With the
+# guide, B's global routing ended with no overflow (from 2 gcell edges); on A the same
+# guide took the end of global routing from none to 3 edges, so A lays none (run 15).
+# Without it, B's first egress channel stayed one track over through all ten clean-up
+# sessions at the end of global routing (flow/global_route_post.tcl, run 16).
+MACRO_EGRESS_CHANNEL_DENSITY_a =
+MACRO_EGRESS_CHANNEL_DENSITY_b = 40
+export MACRO_EGRESS_CHANNEL_DENSITY = $(MACRO_EGRESS_CHANNEL_DENSITY_$(REVISION))
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54

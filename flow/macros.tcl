@@ -111,3 +111,13 @@ set band [expr {$::env(MACRO_BAND_UM)}]
 set band_top [expr {$core_top - $buffer_height}]
 placement_guide "band under the hold and egress macros" [expr {$core_right - 4 * $pair_width}] \
   [expr {$band_top - $band}] $core_right $band_top $::env(MACRO_BAND_DENSITY)
+# Revision B's egress pin channels, where its cells stood densest beside the pins of two
+# macros (see flow/config.mk).
+if {[info exists ::env(MACRO_EGRESS_CHANNEL_DENSITY)] && $::env(MACRO_EGRESS_CHANNEL_DENSITY) ne ""} {
+  set x [expr {$core_right - 2 * $pair_width + $buffer_width}]
+  foreach pair {0 1} {
+    set x0 [expr {$x + $pair * $pair_width}]
+    placement_guide "egress channel $pair" $x0 $y [expr {$x0 + $channel}] $core_top \
+      $::env(MACRO_EGRESS_CHANNEL_DENSITY)
+  }
+}
