@@ -311,10 +311,11 @@ implementation that a chip team would not take. Each is fixed in the flow or the
        sides, and global routing keeps 10% of M6 in reserve instead of 25%. No
        overflow is left over the macros. The table's second pin channel takes the
        row's spare width, and global placement keeps the table's channels at most 40%
-       and a band under the hold and egress macros at most 50% full. A's global
-       routing ends with no overflow; B's first pass and the end of its step leave
-       two gcell edges one track over, and stand as a pending row.
-     - runs 09, 11 and 12, pending row ``route_overflow``
+       and a band under the hold and egress macros at most 50% full, and in B its
+       two egress pin channels at most 40% full. The global-routing step ends with
+       incremental clean-up sessions, up to ten, until no gcell edge is over
+       capacity. Both revisions' global routing ends with no overflow on any layer.
+     - runs 09, 11, 12, 15 and 16
    * - L3
      - Sign-off found 9 pins of A's ``scan_en`` tree at up to 0.33 ns of slew at SS,
        behind one INVx1. The flow's design repair ran under the functional case

@@ -14,10 +14,10 @@ each revision's final DEF, its scan chain list, its hand-off views and
 ``runs/signoff.csv``, and are written again whenever the layouts change. Each names
 the run whose layouts it was made from.
 
-Release 1.0 (tag ``v1.0``) hands over the views that ``make handoff`` builds from its
-release run (run 14). The tables below were made from run 12's layouts; made again
-from run 14's build (``make integration-tables LAYOUT_RUN=12``), they came out byte for
-byte the same, and that build's hand-off views read back on both revisions.
+The tables below were made from run 16's layouts (``make integration-tables
+LAYOUT_RUN=16`` on its build, after ``make handoff`` for each revision, whose views read
+back 23 of 23 on each). Release 1.0 (tag ``v1.0``) hands over the views of run 12's
+layouts, built again by its release run (run 14); its tables are those of the tag.
 
 Outline
 -------
@@ -41,6 +41,12 @@ port, the clocks, the resets and ``scan_en`` lie on the south edge on M5, around
 ``clk`` at the middle of the edge, and the scan data pins on M7. The north edge has
 no pins. The abstract LEF gives every pin's exact shape, and ``make checks`` compares
 B's pins with A's (``scripts/pin_compare.py``).
+
+Each signal pin meets one buffer or inverter of the block's own, which timing repair
+may not resize or remove (``flow/port_buffers.tcl``), so the chip's driver sees one
+cell input there. The exceptions: ``clk`` and ``cfg_clk`` enter their clock trees at
+one buffer each, and ``scan_en`` drives its tree's first cells directly, five cell
+inputs in A and two in B (run 16).
 
 Clocks and port budgets
 -----------------------
@@ -124,9 +130,9 @@ neighbour meets its budget when its own registers are clocked at that mean arriv
 The hand-off constraints (``kuskokwim_scp_REVISION.MODE.CORNER.sdc``) carry the same
 budgets as plain numbers that count from the clock's edge at the block's pin, with
 an ideal edge there. The mean arrival is added to every input delay and taken off
-every output delay. On revision A of run 12 at SS, for example, the mean arrival of
-``clk`` is 289.9 ps, so ingress reads ``set_input_delay -clock clk -max 689.9`` for its
-budget of 400 ps, and egress ``set_output_delay -clock clk -max 210.1`` for 500 ps.
+every output delay. On revision A of run 16 at SS, for example, the mean arrival of
+``clk`` is 313.5 ps, so ingress reads ``set_input_delay -clock clk -max 713.5`` for its
+budget of 400 ps, and egress ``set_output_delay -clock clk -max 186.5`` for 500 ps.
 The arrival differs by corner, so there is one file for each mode and corner, and
 each states its arrivals in its first lines:
 
@@ -276,15 +282,15 @@ Software rules
 Differences between A and B
 ---------------------------
 
-- Outline: B's die is lower by a strip taken from the logic band (8.64 um in runs 11 and 12),
+- Outline: B's die is lower by a strip taken from the logic band (8.64 um since run 11),
   and its macro row sits that much lower. Width, origin, the south edge and every
   pin are the same.
-- Utilization: 52.3% at the start and 58.7% after routing in A, 56.5% and 63.8% in
-  B (run 12).
+- Utilization: 52.3% at the start and 59.1% after routing in A, 56.5% and 64.1% in
+  B (run 16).
 - Bumps: the grid is centred on each core, with five rows over A and four over B (see
   the generated supply table).
 - Timing: the netlists differ in their buffers and clock trees, so the Liberty views,
   the clock arrivals and the hand-off constraints differ. Both met every corner in
-  the sign-off of run 12, A with 54.8 ps of setup slack at SS and B with 57.6 ps.
+  the sign-off of run 16, A with 52.9 ps of setup slack at SS and B with 55.0 ps.
 - The scan chains have the same lengths but a different order of registers.
 - RTL, registers, constraints and software rules are the same.

@@ -721,8 +721,11 @@ edge, and they are placed by script relative to the core's top edge, so revision
 moves them down with its outline. Rows in channels narrower than 14 um get no taps
 from the stock command, so taps are placed there by script within 30 um of every
 cell. Global placement also keeps a 10.8 um band under the hold and egress macros at
-most 50% full, where wires turn into the pin channels. Both guides lead global
-placement only and are removed before detailed placement (``flow/macros.tcl``, run 12).
+most 50% full, where wires turn into the pin channels, and in revision B its two
+egress pin channels at most 40% full, since the egress logic filled them to 81% beside
+the pins of two macros (run 15). The guides lead global placement only and are removed
+before detailed placement (``flow/macros.tcl``, runs 12 and 16). Global routing ends
+with no gcell edge over capacity on either revision (run 16).
 
 Revision B keeps the width and the west, east and south pins, and gives up a
 full-width north strip. At 56% its core is 14,205 + 9,400 / 0.56 = 30,990 um2, so with

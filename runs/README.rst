@@ -36,10 +36,14 @@ run   what                        reached      WNS     TNS    hold   overflow  D
 15    egress guide trials on 14   routing      -       -      -      0, 1      -      -
 15    sign-off of A (dc29508)     GDS          +54.8   0      +13.8  0         0      17,113
 15    sign-off of B (dc29508)     failed       +52.4   0      +13.8  1         0      17,304
+16    clean-up trials on 15       routing      -       -      -      0, 0      -      -
+16    sign-off of A (75acd14)     GDS          +52.9   0      +14.9  0         0      17,229
+16    sign-off of B (75acd14)     GDS          +55.0   0      +13.9  0         0      17,298
 ====  ==========================  ===========  ======  =====  =====  ========  =====  ======
 
 Run 14's rows marked v1.0 are commit 8741e88, tagged ``v1.0``.
 
 \* estimates of the synthesis tool before layout, ideal clocks; in run 08, the whole
 sign-off of the first gated B (before the reset epoch, its RTL check failed on a layout
-older than the RTL). Overflow is that of global routing's first pass, A and B.
+older than the RTL). Overflow is that of global routing's first pass, A and B; in run
+16 the end of the step is 0 on both as well (run 12: 0 and 2).
