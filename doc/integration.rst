@@ -16,8 +16,10 @@ the run whose layouts it was made from.
 
 The tables below were made from run 16's layouts (``make integration-tables
 LAYOUT_RUN=16`` on its build, after ``make handoff`` for each revision, whose views read
-back 23 of 23 on each). Release 1.0 (tag ``v1.0``) hands over the views of run 12's
-layouts, built again by its release run (run 14); its tables are those of the tag.
+back 23 of 23 on each). Release 1.1 (tag ``v1.1``) hands over these layouts: its
+release run (run 17) built them again byte for byte, its views read back 23 of 23, and
+the tables made from its build equal these. Release 1.0 (tag ``v1.0``) hands over the
+views of run 12's layouts; its tables are those of that tag.
 
 Outline
 -------

@@ -48,8 +48,8 @@ clean-up sessions below.
    * - run 12 / 14 (``v1.0``)
      - 0, 0, 0, 0
      - 2, 6, 5, 2
-   * - port buffers held, B's egress guide (commits 8f8b059 and 75acd14 without the
-       clean-up)
+   * - port buffers held, and on B its egress guide (commits 8f8b059 and 75acd14
+       without the clean-up)
      - 0, 0, 1, 1
      - 0, 0, 5, 3
    * - the same, one whole new global route of the repaired netlist at the end
@@ -62,7 +62,8 @@ clean-up sessions below.
      -
      - 3, 6, 2, 2; ten sessions at 2
 
-With the port buffers held, the first route of both revisions ends with no overflow.
+With the port buffers held (and B's egress guide), the first route of both revisions
+ends with no overflow.
 What is left comes from the repairs at global routing (on B: 183 buffers, 22,978
 resized cells and 3,354 hold buffers), whose incremental updates reroute only the nets
 they touched, the last of them in up to three rounds, and leave single tracks over the
@@ -186,7 +187,7 @@ Outcome
 
 Both revisions are signed off from one commit with no global-routing overflow left,
 and the pending row ``route_overflow`` is removed; the pending list is now empty.
-Not done here: no release run of the new layouts (``v1.0`` stays the release). The
+The release run of these layouts followed as run 17 (``v1.1``). The
 clean-up sessions are a bounded loop: a future layout change that leaves more than
 ten sessions' worth of overflow logs what is left and does not stop the flow, so the
 run record of each layout change reads that line of the global-routing log.

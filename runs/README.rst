@@ -39,9 +39,12 @@ run   what                        reached      WNS     TNS    hold   overflow  D
 16    clean-up trials on 15       routing      -       -      -      0, 0      -      -
 16    sign-off of A (75acd14)     GDS          +52.9   0      +14.9  0         0      17,229
 16    sign-off of B (75acd14)     GDS          +55.0   0      +13.9  0         0      17,298
+17    release of A (v1.1)         GDS          +52.9   0      +14.9  0         0      17,229
+17    release of B (v1.1)         GDS          +55.0   0      +13.9  0         0      17,298
 ====  ==========================  ===========  ======  =====  =====  ========  =====  ======
 
-Run 14's rows marked v1.0 are commit 8741e88, tagged ``v1.0``.
+Run 14's rows marked v1.0 are commit 8741e88, tagged ``v1.0``; run 17's rows are commit
+de27a50, tagged ``v1.1``.
 
 \* estimates of the synthesis tool before layout, ideal clocks; in run 08, the whole
 sign-off of the first gated B (before the reset epoch, its RTL check failed on a layout
