@@ -21,6 +21,11 @@ run_layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 run_export = VIEW_ODB=$1 VIEW_DEF=$2 VIEW_NETLIST=$3 $(LAYOUT_TOOL) -exit flow/export.tcl > $(basename $1).export.log 2>&1 \
 	|| { tail -20 $(basename $1).export.log; exit 1; }
 
+# $(call spare_count,ODB): the spare cells of the floorplan, counted in a stage's database
+# before the stage's result is taken.
+spare_count = SPARE_ODB=$1 $(LAYOUT_TOOL) -exit flow/spare_count.tcl > $(basename $1).spares.log 2>&1 \
+	&& grep '^spare count:' $(basename $1).spares.log || { tail -20 $(basename $1).spares.log; exit 1; }
+
 # EQUIVALENCE
 # $(call run_equivalence,JOB,NETLIST,WORK): the RTL's reference against a netlist, with
 # scan_en held at 0 and the scan outputs off both. The checker refuses links and inputs
