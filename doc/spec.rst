@@ -737,6 +737,94 @@ control) moves into the channels. A check in CI
 holds the placed design to these figures (utilization, keep-outs, pin sides, macro
 orientation, chains, routing layers) and reports band density per revision.
 
+Spare cells
+-----------
+
+From release 1.2 on, the outline and pins are fixed for the chip, and a late change
+must reach the layout in the metal layers alone. The floorplan therefore holds groups
+of spare cells, placed with the macros and taps before any logic, so that a change
+can be built from cells that already stand near the logic it joins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - cell (RVT)
+     - per group
+     - use
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - any two-input function with the inverters
+   * - INVx1, INVx3
+     - 1 each
+     - inversion, or the select of a 2:1 choice
+   * - BUFx2, BUFx4
+     - 1 each
+     - repeating or isolating a load
+   * - XOR2x2, XNOR2x2
+     - 1 each
+     - compares and parity
+   * - AOI22x1, OAI22x1, AO22x1
+     - 1 each
+     - the kit has no MUX2, so a 2:1 select is an AO22 with an inverter
+   * - SDFHx1
+     - 2
+     - a new register, of the scan flop type of the functional registers
+   * - TIELOx1
+     - 1
+     - holds every spare input low
+
+Groups stand on a 28 um square grid that starts 14 um inside the core's lower left
+corner, so that no point of the logic lies more than about 20 um from one. A grid
+point that falls on a macro moves sideways to the nearest row piece at its height,
+which is a pin channel or the macro row's spare width, and it is dropped if another
+group already stands within 14 um. Sites still more than 20 um from every group,
+under the edges of the macros and along the east edge, get a group of their own.
+Each group's cells go into the free sites nearest its centre, and ``flow/spares.tcl``
+places them in the floorplan, after the taps, so the starting utilization counts
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (run 18)
+     - revision A
+     - revision B
+   * - groups on the grid, added, in all
+     - 48, 7, 55
+     - 47, 7, 54
+   * - spare cells
+     - 770
+     - 756
+   * - area
+     - 109.1 um2
+     - 107.1 um2
+   * - share of the core less the macros
+     - 0.37 points
+     - 0.39 points
+   * - farthest sampled site from a group
+     - 19.9 um
+     - 19.9 um
+
+The gates have every input on their group's tie cell and their outputs open. They
+and the tie cells are dont_touch, and every spare cell is locked in place, so that
+repair neither removes, sizes nor moves them. The flow counts the ``spare_*`` cells
+after every stage and stops if one is lost or no longer locked.
+
+The spare flops are not dont_touch, since the tree builder refuses a dont_touch
+register. Each one's clock pin is on ``clk`` ahead of every clock gate, so the tree
+gives it an ungated leaf, SE is on ``scan_en``, D is on the tie, and the stitch puts
+it in the chains like any register. The scan flush, the gating report and the
+floorplan check therefore take the spares with the functional registers. An ECO that
+takes a spare flop moves only its D from the tie to the new logic and adds the new
+loads to the net of QN, which stays on the next register's SI, so the flop remains in
+its chain and the scan flush still covers it. The flop has QN only, so a true output
+takes an inverter from the same group. An ECO that takes a gate moves its inputs from
+the tie to the logic and its output to the loads, and every net on which a pin is
+connected or disconnected is routed again. The spares and their tie nets are dont_touch,
+which the database enforces, so the ECO clears that mark on what it takes first.
+
 Power grid
 ----------
 

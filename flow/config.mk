@@ -66,6 +66,12 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+# Spare groups (flow/spares.tcl) stand on a 28 um grid, so that no site lies more than
+# 20 um from one. A grid point moved into a channel within 14 um of another group is
+# dropped, and sites left farther out get groups of their own.
+export SPARE_PITCH_UM = 28
+export SPARE_MERGE_UM = 14
+export SPARE_REACH_UM = 20
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT

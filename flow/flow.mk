@@ -27,7 +27,7 @@ final: $(FLOW_BUILD)/final.def
 # STAGE INPUTS
 # Files whose content each stage reads, and the sections of the flow settings it takes.
 STAGE_FILES_synth = $(FLOW_SOURCES) constraints/func.sdc tools/synth.tcl
-STAGE_FILES_floorplan = $(FLOW_BUILD)/synth.v constraints/func.sdc flow/setrc.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+STAGE_FILES_floorplan = $(FLOW_BUILD)/synth.v constraints/func.sdc flow/setrc.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/spares.tcl flow/pdn.tcl
 STAGE_FILES_place = flow/scan_stitch.tcl flow/detail_place_pre.tcl flow/dont_use.tcl flow/resize_pre.tcl flow/resize_post.tcl flow/port_buffers.tcl
 STAGE_FILES_cts = flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_EDITS = $(wildcard eco/route_$(REVISION).tcl)
@@ -76,11 +76,13 @@ $(FLOW_BUILD)/synth.v: $(STAMPS)/synth.sum
 # LAYOUT STAGES
 $(FLOW_BUILD)/floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call run_layout,do-floorplan)
+	$(call spare_count,$(FLOW_RESULTS)/2_floorplan.odb)
 	cp $(FLOW_RESULTS)/2_floorplan.odb $@
 
 # Placement ends after timing repair; the clock tree starts from that database.
 $(FLOW_BUILD)/place.def: $(STAMPS)/place.sum | $(FLOW_BUILD)/floorplan.odb
 	$(call run_layout,do-place do-3_6_place_repair_timing)
+	$(call spare_count,$(FLOW_RESULTS)/3_6_place_repair_timing.odb)
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/place.odb
 	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_BUILD)/scan_chains.txt
@@ -89,6 +91,7 @@ $(FLOW_BUILD)/place.def: $(STAMPS)/place.sum | $(FLOW_BUILD)/floorplan.odb
 
 $(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.sum | $(FLOW_BUILD)/place.def
 	$(call run_layout,do-cts)
+	$(call spare_count,$(FLOW_RESULTS)/4_cts.odb)
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
 # Routing ends with an ECO round on the routed database that repairs slew and load,
@@ -99,12 +102,14 @@ $(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.sum | $(FLOW_BUILD)/place.def
 $(FLOW_BUILD)/route.odb: $(STAMPS)/route.sum | $(FLOW_BUILD)/cts.odb
 	$(call run_layout,do-route)
 	$(call run_layout,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco ECO_FROM=5_route ECO_TO=5_4_route_eco ECO_DESIGN=1 SCAN_EN_REPORT=$(abspath $(FLOW_BUILD))/scan_en.rpt $(if $(ROUTE_EDITS),ECO_EDITS=$(abspath $(ROUTE_EDITS))))
+	$(call spare_count,$(FLOW_RESULTS)/5_4_route_eco.odb)
 	cp $(FLOW_RESULTS)/5_4_route_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_route_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 $(FLOW_BUILD)/final.def: $(STAMPS)/final.sum | $(FLOW_BUILD)/route.odb
 	$(call run_layout,do-finish do-gds)
+	$(call spare_count,$(FLOW_RESULTS)/6_final.odb)
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc $(FLOW_BUILD)/
 	cd $(FLOW_BUILD) && for view in odb gds v sdc; do mv 6_final.$$view final.$$view; done
 	python3 scripts/slvt_share.py $(FLOW_BUILD)/final.v
@@ -142,6 +147,15 @@ check-scan-en-bad-input: $(FLOW_BUILD)/place.def
 	@mkdir -p $(FLOW_BUILD)
 	! $(call run_layout,run RUN_SCRIPT=$(abspath tests/cases/scan_en_tight.tcl) RUN_LOG_NAME_STEM=scan_en_tight SCAN_EN_SCRIPT=$(abspath flow/scan_en_report.tcl) SCAN_EN_REPORT=$(abspath $(FLOW_BUILD))/scan_en_tight.rpt) > $(FLOW_BUILD)/scan_en_tight.log 2>&1
 	grep 'over the limit' $(FLOW_BUILD)/scan_en_tight.rpt
+
+# SPARE COUNT
+# Seen to refuse the placed database with one spare gate removed.
+.PHONY: check-spare-count-bad-input
+check-spare-count-bad-input: $(FLOW_BUILD)/place.def
+	SPARE_SOURCE=$(FLOW_BUILD)/place.odb SPARE_LOST=$(FLOW_BUILD)/spare_lost.odb $(LAYOUT_TOOL) -exit tests/cases/spare_lost.tcl \
+		> $(FLOW_BUILD)/spare_lost.log 2>&1 || { tail -20 $(FLOW_BUILD)/spare_lost.log; exit 1; }
+	! ( $(call spare_count,$(FLOW_BUILD)/spare_lost.odb) )
+	grep 'spare count: .* of .* spare cells' $(FLOW_BUILD)/spare_lost.spares.log
 
 # ECO
 # make eco REVISION=a [ECO_EDITS=eco/NAME.tcl] [ECO_DESIGN=1] [ECO_REPAIR=1]: one round on the final

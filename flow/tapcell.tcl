@@ -36,3 +36,6 @@ foreach row [$block getRows] {
   incr added
 }
 puts "Channel taps added: $added"
+
+# SPARES
+source [file join [file dirname [info script]] spares.tcl]
