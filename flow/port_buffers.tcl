@@ -8,11 +8,10 @@
 # against repair (dont-touch, kept in the database) from the end of design repair on,
 # so that design repair may still size it; later repair buffers the nets behind it
 # instead. A signal port without its own buffer stops the flow. Left out: the clock
-# ports, whose buffers the clock tree gives, and scan_en, which port buffering skips
-# since it is a constant under case analysis in both modes; design repair builds its
-# tree (flow/resize_pre.tcl).
+# ports, whose buffers the clock tree gives. The buffer of scan_en is inserted before
+# design repair (flow/resize_pre.tcl), since port buffering skips it.
 set block [ord::get_db_block]
-set unbuffered_ports {clk cfg_clk scan_en}
+set unbuffered_ports {clk cfg_clk}
 set held 0
 set missing {}
 foreach bterm [$block getBTerms] {
