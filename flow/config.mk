@@ -109,12 +109,13 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 # The ECO round after detailed routing repairs slew and load on the extracted wires with
 # 30% in hand. Sign-off still found 9 pins of A up to 0.33 ns at SS where the flow's own
 # extraction showed 68 ps of slew slack, so the flow's figure is not taken at its word.
-export ECO_SLEW_MARGIN = 30
+# These reach the round on its own command line only (flow/flow.mk), not as exports.
+ROUTE_ECO_SLEW_MARGIN = 30
 
 # The same round repairs timing with the margins of the earlier stages. Detailed routing
 # left A's hold at -2.2 ps into a table macro's write data, which sign-off read as
 # -5.4 ps at FF (run 11's first sign-off of A).
-export ECO_REPAIR = 1
+ROUTE_ECO_REPAIR = 1
 
 # FINISH
 export USE_FILL = 0

@@ -14,6 +14,17 @@ ifeq ($(filter $(REVISION),a b),)
 $(error REVISION is a or b)
 endif
 
+# The layout reads nothing in eco/. Late changes live there under names of their own and
+# start from this layout once it is built; a file under the name that the route stage
+# once took as an edit (eco/route_REVISION.tcl) stops the build.
+ECO_DIR ?= eco
+ifneq ($(wildcard $(ECO_DIR)/route_*.tcl),)
+$(error $(wildcard $(ECO_DIR)/route_*.tcl): the layout reads nothing in $(ECO_DIR)/, and a route edit there would not reach it)
+endif
+
+# $(call config_value,NAME): a plain setting of flow/config.mk that is not exported.
+config_value = $(shell sed -n 's/^$1 = //p' flow/config.mk)
+
 .PHONY: $(FLOW_STAGES) flow-force
 .PRECIOUS: $(STAMPS)/%.sum
 flow-force: ;
@@ -30,8 +41,7 @@ STAGE_FILES_synth = $(FLOW_SOURCES) constraints/func.sdc tools/synth.tcl
 STAGE_FILES_floorplan = $(FLOW_BUILD)/synth.v constraints/func.sdc flow/setrc.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/spares.tcl flow/pdn.tcl
 STAGE_FILES_place = flow/scan_stitch.tcl flow/detail_place_pre.tcl flow/dont_use.tcl flow/resize_pre.tcl flow/resize_post.tcl flow/port_buffers.tcl
 STAGE_FILES_cts = flow/cts_pre.tcl flow/cts_post.tcl
-ROUTE_EDITS = $(wildcard eco/route_$(REVISION).tcl)
-STAGE_FILES_route = flow/global_route_pre.tcl flow/global_route_post.tcl flow/eco.tcl flow/scan_en_report.tcl $(ROUTE_EDITS)
+STAGE_FILES_route = flow/global_route_pre.tcl flow/global_route_post.tcl flow/eco.tcl flow/scan_en_report.tcl
 STAGE_FILES_final =
 STAGE_PARTS_synth =
 STAGE_PARTS_floorplan = DESIGN FLOORPLAN
@@ -95,13 +105,14 @@ $(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.sum | $(FLOW_BUILD)/place.def
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
 # Routing ends with an ECO round on the routed database that repairs slew and load,
-# since the repairs before it judged them by estimates (see flow/config.mk), and
-# applies the revision's edits in eco/route_REVISION.tcl if there are any. Its report of
-# the scan-enable tree (build/REVISION/scan_en.rpt) ends the stage if a pin is over
-# the slew limit.
+# since the repairs before it judged them by estimates (see flow/config.mk). It takes no
+# edits, and its settings only on its own command line. Its report of the scan-enable
+# tree (build/REVISION/scan_en.rpt) ends the stage if a pin is over the slew limit.
 $(FLOW_BUILD)/route.odb: $(STAMPS)/route.sum | $(FLOW_BUILD)/cts.odb
 	$(call run_layout,do-route)
-	$(call run_layout,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco ECO_FROM=5_route ECO_TO=5_4_route_eco ECO_DESIGN=1 SCAN_EN_REPORT=$(abspath $(FLOW_BUILD))/scan_en.rpt $(if $(ROUTE_EDITS),ECO_EDITS=$(abspath $(ROUTE_EDITS))))
+	$(call run_layout,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco ECO_FROM=5_route ECO_TO=5_4_route_eco \
+		ECO_DESIGN=1 ECO_SLEW_MARGIN=$(call config_value,ROUTE_ECO_SLEW_MARGIN) ECO_REPAIR=$(call config_value,ROUTE_ECO_REPAIR) \
+		SCAN_EN_REPORT=$(abspath $(FLOW_BUILD))/scan_en.rpt)
 	$(call spare_count,$(FLOW_RESULTS)/5_4_route_eco.odb)
 	cp $(FLOW_RESULTS)/5_4_route_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_route_eco.sdc $(FLOW_RESULTS)/5_route.sdc
@@ -148,14 +159,20 @@ check-scan-en-bad-input: $(FLOW_BUILD)/place.def
 	! $(call run_layout,run RUN_SCRIPT=$(abspath tests/cases/scan_en_tight.tcl) RUN_LOG_NAME_STEM=scan_en_tight SCAN_EN_SCRIPT=$(abspath flow/scan_en_report.tcl) SCAN_EN_REPORT=$(abspath $(FLOW_BUILD))/scan_en_tight.rpt) > $(FLOW_BUILD)/scan_en_tight.log 2>&1
 	grep 'over the limit' $(FLOW_BUILD)/scan_en_tight.rpt
 
-# SPARE COUNT
-# Seen to refuse the placed database with one spare gate removed.
-.PHONY: check-spare-count-bad-input
+# SPARE COUNT AND ECO FOLDER
+# The spare count seen to refuse the placed database with one spare gate removed, and
+# the build seen to stop on a route edit in a folder given as the ECO folder.
+.PHONY: check-spare-count-bad-input check-eco-dir-bad-input
 check-spare-count-bad-input: $(FLOW_BUILD)/place.def
 	SPARE_SOURCE=$(FLOW_BUILD)/place.odb SPARE_LOST=$(FLOW_BUILD)/spare_lost.odb $(LAYOUT_TOOL) -exit tests/cases/spare_lost.tcl \
 		> $(FLOW_BUILD)/spare_lost.log 2>&1 || { tail -20 $(FLOW_BUILD)/spare_lost.log; exit 1; }
 	! ( $(call spare_count,$(FLOW_BUILD)/spare_lost.odb) )
 	grep 'spare count: .* of .* spare cells' $(FLOW_BUILD)/spare_lost.spares.log
+
+check-eco-dir-bad-input:
+	@mkdir -p $(FLOW_BUILD)
+	! $(MAKE) --no-print-directory -n route ECO_DIR=tests/cases/eco_route > $(FLOW_BUILD)/eco_dir_bad_input.log 2>&1
+	grep 'the layout reads nothing in tests/cases/eco_route/' $(FLOW_BUILD)/eco_dir_bad_input.log
 
 # ECO
 # make eco REVISION=a [ECO_EDITS=eco/NAME.tcl] [ECO_DESIGN=1] [ECO_REPAIR=1]: one round on the final
