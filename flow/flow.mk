@@ -159,6 +159,14 @@ check-scan-en-bad-input: $(FLOW_BUILD)/place.def
 	! $(call run_layout,run RUN_SCRIPT=$(abspath tests/cases/scan_en_tight.tcl) RUN_LOG_NAME_STEM=scan_en_tight SCAN_EN_SCRIPT=$(abspath flow/scan_en_report.tcl) SCAN_EN_REPORT=$(abspath $(FLOW_BUILD))/scan_en_tight.rpt) > $(FLOW_BUILD)/scan_en_tight.log 2>&1
 	grep 'over the limit' $(FLOW_BUILD)/scan_en_tight.rpt
 
+# GLOBAL-ROUTE CLEAN-UP
+# Seen to stop on this revision's clock-tree database routed with most of M2 and M3 held
+# in reserve.
+.PHONY: check-global-route-bad-input
+check-global-route-bad-input: $(FLOW_BUILD)/cts.odb
+	! $(call run_layout,run RUN_SCRIPT=$(abspath tests/cases/global_route_tight.tcl) RUN_LOG_NAME_STEM=global_route_tight CLEANUP_SCRIPT=$(abspath flow/global_route_post.tcl)) > $(FLOW_BUILD)/global_route_tight.log 2>&1
+	grep 'still over capacity after ten sessions' $(FLOW_BUILD)/global_route_tight.log
+
 # SPARE COUNT AND ECO FOLDER
 # The spare count seen to refuse the placed database with one spare gate removed, and
 # the build seen to stop on a route edit in a folder given as the ECO folder.

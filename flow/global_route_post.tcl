@@ -8,9 +8,10 @@
 # whole new route of the repaired netlist stayed at 3. So the step ends with such
 # sessions until a session leaves no edge over capacity, ten at most. The router keeps
 # its markers in the database, from earlier routes too, so each session's count is
-# read from the markers of that session alone. What is left is logged, and its
-# report (congestion_post_cleanup.rpt) written, for the run record. A last session,
-# once nothing is left to reroute, prints the router's congestion table by layer.
+# read from the markers of that session alone. An edge still over capacity after ten
+# sessions stops the flow, with the report (congestion_post_cleanup.rpt) of the last.
+# A last session, once nothing is left to reroute, prints the router's congestion table
+# by layer.
 set block [ord::get_db_block]
 set category_name "Global route"
 set report $::env(REPORTS_DIR)/congestion_post_cleanup.rpt
@@ -26,7 +27,7 @@ for {set session 1} {$session <= 10 && $edges != 0} {incr session} {
   puts "global route clean-up: session $session leaves $edges gcell edge(s) over capacity"
 }
 if {$edges != 0} {
-  puts "global route clean-up: $edges gcell edge(s) still over capacity after ten sessions"
+  error "global route clean-up: $edges gcell edge(s) still over capacity after ten sessions, see $report"
 }
 global_route -start_incremental
 global_route -end_incremental -verbose -congestion_report_file $report
