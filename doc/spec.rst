@@ -839,7 +839,10 @@ Over a macro M1 to M4 are the macro's own, so M6 is the only horizontal layer le
 to signals, and the table's read data crosses the row on it. Each macro master has
 its own grid: M6 at the core's pitch, M5 straps of 0.216 um and M7 straps of 0.544 um
 every 5.4 um that carry the macro's current up, and no vertical strap within 2.7 um
-of either side of the macro, where its pins are. Global routing keeps 10% of M6 in
+of either side of the macro, where its pins are. The core's grid keeps 0.5 um from a
+macro's sides and 0.2 um from its bottom and top, so that its M5 straps reach the
+upper rail (VSS) of the last row under each macro, and so that the grids of stacked
+table macros do not overlap in the 0.48 um between them. Global routing keeps 10% of M6 in
 reserve instead of the platform's 25% (run 09).
 
 The slice is fed from the chip's bumps through its M9 straps. We take bumps on a

@@ -52,6 +52,12 @@ proc macro_straps {grid layer width spacing pitch span clearance} {
     -offset $offset -number_of_straps $count
 }
 
+# The grids keep the core's straps 0.5 um from a macro's pin sides but only 0.2 um from
+# its bottom and top. At 0.5 the core's M5 straps stopped one rail short of the top row
+# under each macro, whose upper rail is VSS on both revisions, and that rail drew its
+# current along M1 and M2 from the nearest channel: B's worst VSS drop (run 16, 1.84%)
+# sat on it, 18 um from the descriptor ring's channel. Between stacked table macros the
+# two grids overlapped and left each upper macro's lowest VSS pin without vias to M5.
 set masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -63,7 +69,7 @@ foreach inst [$block getInsts] {
 foreach master $masters {
   set name [$master getName]
   set span [expr {[$master getWidth] / double([$block getDbUnitsPerMicron])}]
-  define_pdn_grid -name $name -voltage_domains CORE -macro -cells $name -halo {0.5 0.5 0.5 0.5}
+  define_pdn_grid -name $name -voltage_domains CORE -macro -cells $name -halo {0.5 0.2 0.5 0.2}
   macro_straps $name M5 0.216 0.072 2.7 $span $clearance
   add_pdn_stripe -grid $name -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.3
   macro_straps $name M7 0.544 0.2 5.4 $span $clearance
