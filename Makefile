@@ -4,7 +4,8 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: all ci ci-rtl ci-a ci-b ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-model \
-	ci-flow-b ci-early-b ci-floorplan-b bench model units signoff signoff-a signoff-b handoff checks
+	ci-flow-b ci-early-b ci-floorplan-b bench bench-misses model units signoff signoff-a signoff-b \
+	handoff checks
 
 all: final
 
@@ -15,6 +16,33 @@ include tools/tools.mk
 # FUNCTION
 bench:
 	tb/run_bench.sh
+
+# Bench cases that the released RTL fails for a known reason. Each must still fail with
+# its one listed error, the ingress rate below line rate, and a case that passes or
+# fails in any other way fails the target, so that the list is kept up to date.
+BENCH_MISSES ?= mixedflood
+BENCH_MISSES_WORK ?= build/bench_misses
+
+bench-misses:
+	for test in $(BENCH_MISSES); do rm -f $(BENCH_MISSES_WORK)/$$test.log; done
+	tb/run_bench.sh --work $(BENCH_MISSES_WORK) $(BENCH_MISSES) || true
+	@failed=0; \
+	for test in $(BENCH_MISSES); do \
+		log=$(BENCH_MISSES_WORK)/$$test.log; \
+		if [ ! -f $$log ]; then \
+			echo "$$test: no log, the bench did not run"; failed=1; continue; \
+		fi; \
+		if grep -q '^BENCH PASS' $$log; then \
+			echo "$$test passes now: take it off BENCH_MISSES"; failed=1; continue; \
+		fi; \
+		miss=$$(sed -n 's/^BENCH ERROR at cycle [0-9]*: .* at \(BACKLOG_THRESHOLD [0-9]*\): \(ingress [0-9]* beats per 1000 cycles\), below line rate$$/\1, \2/p' $$log); \
+		if [ -z "$$miss" ] || ! grep -q '^BENCH FAIL (1 errors)' $$log; then \
+			grep -e '^BENCH ERROR' -e '%Error' $$log | head -5; \
+			echo "$$test fails in another way than listed"; failed=1; continue; \
+		fi; \
+		echo "listed miss: $$test at $$miss"; \
+	done; \
+	exit $$failed
 
 units:
 	tests/units/run.sh
@@ -39,7 +67,7 @@ ci:
 	$(MAKE) -j 3 --output-sync=recurse ci-rtl ci-a ci-b
 
 ci-rtl:
-	$(MAKE) -j 1 ci-model ci-function
+	$(MAKE) -j 1 ci-model ci-function bench-misses
 
 ci-a:
 	$(MAKE) -j 1 ci-flow ci-equivalence ci-early ci-floorplan

@@ -1272,6 +1272,34 @@ def case_resetboth():
     return case
 
 
+# MIXED FLOOD
+# The model answers INITs only 64 cycles or more apart, so this part keeps an INIT after
+# every sixth forwarded packet. The testbench drives the flood itself, one INIT in 12
+# cycles, and takes the ingress rate.
+def case_mixedflood():
+    case = Case("mixedflood", 1313)
+    case.configure()
+    pool = [new_assoc(case, 0x91 + n).open() for n in range(4)]
+    case.write(m.REG_BACKLOG_THRESHOLD, 1023)
+    case.read(m.REG_BACKLOG_THRESHOLD)
+    case.idle(400)
+
+    # forwarded packets of 11 beats back to back
+    client = new_assoc(case, 0xC8)
+    for n in range(72):
+        assoc = pool[n % len(pool)]
+        if n % 2:
+            assoc.server_data(320)
+        else:
+            assoc.client_data(320)
+        if n % 6 == 5:
+            client.client_tag = 0x73000000 + n
+            client.init()
+    case.drain()
+    case.read_counters()
+    return case
+
+
 def check_files(name):
     """Reads the files back as the testbench does and checks their packets."""
     through_in = through_out = 0
@@ -1314,7 +1342,7 @@ def check_files(name):
 def main():
     builders = [case_workload, case_initflood, case_handshake, case_losses, case_collide,
                 case_attack, case_backpressure, case_regs, case_resets, case_sweep,
-                case_resetepoch, case_resetboth]
+                case_resetepoch, case_resetboth, case_mixedflood]
     names = sys.argv[1:]
     for build in builders:
         name = build.__name__[len("case_"):]

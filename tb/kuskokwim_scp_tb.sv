@@ -169,6 +169,7 @@ module kuskokwim_scp_tb;
   int     answer_max [string];          // longest answer time by request
   int     initack_count;
   int     initack_index;                // index of the last INIT-ACK since rst_n, -1 for none
+  bit     record_held [TABLE_RECORDS];  // records in use that the allocator passes over
   longint initack_first;
   longint initack_last;
   bit     hold_pending;
@@ -616,11 +617,16 @@ module kuskokwim_scp_tb;
 
   // INIT-ACKs leave in the order they were built, and each takes the first free index at
   // or after the allocator's pointer, which then moves past it. No run allocates records
-  // ahead of the pointer, so the record after the last one is always free.
+  // ahead of the pointer, and records that a run keeps while the pointer passes them
+  // are marked held, so the next record that is not held is always free.
   function automatic void check_initack_index(kscp_packet packet);
     int index;
+    int next;
     index = packet.get32(16) & 32'h7FF;
-    if (initack_index >= 0 && index != (initack_index + 1) % TABLE_RECORDS)
+    next = (initack_index + 1) % TABLE_RECORDS;
+    while (record_held[next] && next != initack_index)
+      next = (next + 1) % TABLE_RECORDS;
+    if (initack_index >= 0 && index != next)
       fail($sformatf("INIT-ACK tuser %h takes index %0d after %0d", packet.user, index,
                      initack_index));
     initack_index = index;
@@ -1341,6 +1347,8 @@ module kuskokwim_scp_tb;
   function automatic void clk_reset_falls();
     rst_n = 1'b0;
     initack_index = -1;
+    foreach (record_held[i])
+      record_held[i] = 0;
     flush_expected();
     flush_transmitter();
     latency_on = latency_wanted;
@@ -2127,6 +2135,145 @@ module kuskokwim_scp_tb;
       fail("one-bank flood: no bank steal counted");
   endtask
 
+  // MIXED FLOOD
+  // Forwarded packets of 11 beats, each followed by a one-beat INIT, back to back with
+  // m_axis_tready high. Every INIT answered adds a two-beat INIT-ACK, so 13 beats must
+  // leave in 12 cycles and the egress backlog grows by one beat in 12 until the
+  // threshold refuses INITs. Above a threshold of 400 it reaches the 496 beats at which
+  // ingress is held back, after about 6,000 cycles or later where the sign queue refuses
+  // INITs. The rate is taken from cycle 8,000.
+  localparam int FLOOD_FILL    = 8000;   // cycles before the rate is taken
+  localparam int FLOOD_WINDOW  = 3000;
+  localparam int FLOOD_PAYLOAD = 320;    // DATA bytes, 348-byte packets of 11 beats
+  localparam int FLOOD_POOL    = 4;
+
+  task automatic mixed_flood(int threshold);
+    kscp_assoc pool [FLOOD_POOL];
+    kscp_assoc client;
+    kscp_packet sent;
+    kscp_packet forwarded;
+    kscp_packet reply;
+    logic [16:0] user;
+    logic [31:0] busy_before, busy_after, sent_before, sent_after, steals_before, steals_after;
+    longint start;
+    longint window_start;
+    longint stalls_start;
+    longint stalls_window;
+    longint first_hold;
+    int first_init;
+    int inits;
+    int answered;
+    int number;
+    int previous;
+    int backlog_at;
+    int backlog_most;
+    longint rate;
+    configure(91, 0);
+    for (int i = 0; i < FLOOD_POOL; i++) begin
+      open_assoc(pool[i]);
+      record_held[pool[i].tag[10:0]] = 1;
+    end
+    wait_expected(REPLY_TIMEOUT, "mixed flood set-up");
+    cfg_write(REG_BACKLOG_THRESHOLD, threshold);
+    wait_snapshot();
+    read_counter(COUNT_INIT_BUSY, busy_before);
+    read_counter(COUNT_INITACK_SENT, sent_before);
+    read_counter(COUNT_BANK_STEAL, steals_before);
+
+    // flood
+    client = new_assoc(16'h0400);
+    user = {client.handle, 1'b1};
+    capture_left[int'(user)] = 2 * TABLE_RECORDS;
+    through_beats_in = 0;
+    through_beats_out = 0;
+    first_init = init_backlog.size();
+    backlog_most = 0;
+    stalls_start = stall_cycles;
+    stalls_window = 0;
+    window_start = -1;
+    first_hold = -1;
+    offered_cycles = 0;
+    accepted_beats = 0;
+    inits = 0;
+    start = cycle;
+    while (cycle - start < FLOOD_FILL + FLOOD_WINDOW) begin
+      if (backlog_estimate() > backlog_most)
+        backlog_most = backlog_estimate();
+      if (first_hold < 0 && stall_cycles > stalls_start)
+        first_hold = cycle - start;
+      if (window_start < 0 && cycle - start >= FLOOD_FILL) begin
+        window_start = cycle - start;
+        stalls_window = stall_cycles;
+        measure_on = 1;
+      end
+      if (tx_queue.size() >= 2) begin
+        @(negedge clk);
+        continue;
+      end
+      pool[inits % FLOOD_POOL].data_pair(inits % 2, FLOOD_PAYLOAD, sent, forwarded);
+      expect_packet(forwarded);
+      queue_packet(sent);
+      client.client_tag = 32'h7400_0000 + inits;
+      queue_packet(client.client_init());
+      inits++;
+    end
+    measure_on = 0;
+    stalls_window = stall_cycles - stalls_window;
+    wait_sent();
+    wait_expected(REPLY_TIMEOUT, "forwarded traffic in the mixed flood");
+    repeat (600) @(negedge clk);
+
+    // INIT-ACKs in order, none for an INIT taken at a backlog above the threshold
+    answered = 0;
+    previous = -1;
+    while (captured[int'(user)].size() > 0) begin
+      reply = captured[int'(user)].pop_front();
+      number = int'(reply.get32(4) - 32'h7400_0000);
+      answered++;
+      if (!is_slice_initack(reply) || reply.get32(4) != reply.get32(36) || number <= previous ||
+          number >= inits) begin
+        fail($sformatf("mixed flood: reply fits no INIT: %s", packet_head(reply)));
+        continue;
+      end
+      previous = number;
+      backlog_at = init_backlog[first_init + number];
+      if (backlog_at > threshold + BACKLOG_MARGIN)
+        fail($sformatf("mixed flood: INIT answered with a backlog of about %0d beats, threshold %0d",
+                       backlog_at, threshold));
+    end
+    capture_left[int'(user)] = 0;
+    read_counter(COUNT_INIT_BUSY, busy_after);
+    read_counter(COUNT_INITACK_SENT, sent_after);
+    read_counter(COUNT_BANK_STEAL, steals_after);
+    $display("mixed flood: %0d INITs, %0d answered, %0d init_busy, %0d initack_sent", inits,
+             answered, busy_after - busy_before, sent_after - sent_before);
+    if (first_hold < 0)
+      $display("mixed flood: egress backlog up to about %0d beats, ingress never held back",
+               backlog_most);
+    else
+      $display("mixed flood: egress backlog up to about %0d beats, ingress first held back at cycle %0d of the flood",
+               backlog_most, first_hold);
+    if (answered + (busy_after - busy_before) != inits)
+      fail("mixed flood: answers and init_busy do not add up to the INITs");
+    if (sent_after - sent_before != answered)
+      fail("mixed flood: initack_sent differs from the INIT-ACKs seen");
+
+    // ingress rate over the window
+    if (offered_cycles == 0) begin
+      fail("mixed flood: no beat offered in the measured window");
+      return;
+    end
+    rate = (accepted_beats * 1000) / offered_cycles;
+    $display("mixed flood at BACKLOG_THRESHOLD %0d: %0d beats taken in %0d cycles offered (cycles %0d to %0d of the flood), %0d stall cycles, bank_steal counted %0d",
+             threshold, accepted_beats, offered_cycles, window_start, FLOOD_FILL + FLOOD_WINDOW,
+             stalls_window, steals_after - steals_before);
+    $display("mixed flood at BACKLOG_THRESHOLD %0d: ingress %0d beats per 1000 cycles", threshold,
+             rate);
+    if (rate < 1000)
+      fail($sformatf("mixed flood at BACKLOG_THRESHOLD %0d: ingress %0d beats per 1000 cycles, below line rate",
+                     threshold, rate));
+  endtask
+
   // HELD AND BUNDLED DATA
   // DATA bundled with the COOKIE-ECHO and DATA sent while the record is PENDING wait in
   // the hold buffer, and leave after the COOKIE-ECHO to the server with S and a new
@@ -2718,6 +2865,11 @@ module kuskokwim_scp_tb;
     lost_packets();
   endtask
 
+  task automatic test_mixedflood(int threshold);
+    run_case("mixedflood");
+    mixed_flood(threshold);
+  endtask
+
   task automatic test_collide();
     run_case("collide");
     configure(71, 0);
@@ -2767,18 +2919,20 @@ module kuskokwim_scp_tb;
     self_test();
     power_up();
     case (test_name)
-      "workload":     test_workload();
-      "initflood":    test_initflood();
-      "backpressure": test_backpressure();
-      "handshake":    test_handshake();
-      "attack":       test_attack();
-      "regs":         test_regs();
-      "resets":       test_resets();
-      "losses":       test_losses();
-      "collide":      test_collide();
-      "sweep":        test_sweep();
-      "resetepoch":   test_resetepoch();
-      "resetboth":    test_resetboth();
+      "workload":      test_workload();
+      "initflood":     test_initflood();
+      "backpressure":  test_backpressure();
+      "handshake":     test_handshake();
+      "attack":        test_attack();
+      "regs":          test_regs();
+      "resets":        test_resets();
+      "losses":        test_losses();
+      "collide":       test_collide();
+      "sweep":         test_sweep();
+      "resetepoch":    test_resetepoch();
+      "resetboth":     test_resetboth();
+      "mixedflood":    test_mixedflood(1023);
+      "mixedflood400": test_mixedflood(400);
       default:
         fail({"unknown test ", test_name});
     endcase
