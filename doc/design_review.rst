@@ -326,3 +326,137 @@ implementation that a chip team would not take. Each is fixed in the flow or the
        lifts the case analysis of ``scan_en``. The named resize is gone.
      - ``build/REVISION/scan_en.rpt``, which stops the route stage on a pin over the
        limit, and sign-off's electrical check in both modes
+
+Late changes after release 1.1
+------------------------------
+
+From release 1.2 on the outline and pins are fixed for the chip, and late changes
+reach the layout in the metal layers. The plan for the ECO base (release 1.2) and the
+first late change (release 1.3) was reviewed against the requirements, the sign-off
+command's documentation and the released design, and found E1 to E7. A review of the
+1.1 layouts and records found F1 to F6. Rows S-1 and S-2 are the base's own two
+items. The rows name what covers them in release 1.2; E4, E6 and the after-case of E5
+belong to the late change and are covered by its runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S-1
+     - A late change has no cells to build from without moving or adding standard
+       cells, which the chip has already timed against.
+     - serious
+     - Spare groups on a 28 um grid over the core, the pin channels and the macro
+       row's spare width included (55 in A, 54 in B, every site within 20 um of
+       one), each with eleven gates, two scan flops and a tie cell, placed and locked
+       in the floorplan (specification, Spare cells). Every stage counts them.
+     - run 18, the spare count after each stage (seen to stop on a database with one
+       spare gate removed)
+   * - S-2
+     - The base's build read ``eco/route_REVISION.tcl`` and the flow's settings
+       exported the ECO round's margins, so files meant for a late change could
+       change how the base is built.
+     - moderate
+     - The layout reads nothing in ``eco/``, a file under the old name stops every
+       make, and the route stage's ECO round takes its settings on its own command
+       line.
+     - ``make check-eco-dir-bad-input``, run 18
+   * - E1
+     - Spare flops with their clock pins tied stop the scan stitch, which traces
+       every scan flop's clock to a clock port. Flops outside the chains fail the
+       floorplan check, the scan flush and the gating report, and a dont_touch flop
+       stops the tree builder.
+     - serious
+     - Spare flops sit on ``clk`` ahead of every clock gate, with SE on
+       ``scan_en`` and D tied, in the chains and without dont_touch. An ECO rewires
+       only D and the loads of QN.
+     - run 18: stitch, floorplan check (21,557 of 21,557 scan flops in A), scan
+       flush and gating report with the spares in
+   * - E2
+     - Spares at 1% of the cell area take B past 56% plus one point, and spares
+       inserted after the floorplan are not counted at all. The kit has no MUX2.
+     - moderate
+     - About 50 groups (107 um2 in B, 0.39 points), placed in the floorplan where
+       the utilization check counts them. A 2:1 select is an AO22 with an inverter.
+     - run 18's utilization check (A 52.7%, B 56.9% at the floorplan)
+   * - E3
+     - A route edit in ``eco/`` makes the base rebuild with new repair cells, so it
+       never matches its recorded SHA-256 and the late change cannot start.
+     - moderate
+     - As S-2. The base's final DEFs' SHA-256 stand in its run record.
+     - runs 18 and 19 (the release rebuilt both DEFs byte for byte)
+   * - E4
+     - The router moves neighbouring nets and the clock trunks during an ECO.
+     - moderate
+     - The late change routes only its own nets, with every other net held as
+       special wiring, and its ``[frozen]`` check keeps the clock tree.
+     - the late change's sign-off (not part of 1.2)
+   * - E5
+     - With forwarded traffic at 11 beats in 12 and an INIT in every 12 cycles, a
+       BACKLOG_THRESHOLD above 400 lets the backlog reach 496 and ingress is held
+       back.
+     - moderate
+     - None in 1.2, whose RTL is frozen. The late change makes thresholds above 400
+       act as 400. The hazard is listed in the README's known gaps.
+     - bench case ``mixedflood`` (threshold 1023), a listed miss of ``make
+       bench-misses``: 922 beats per 1,000 cycles; ``mixedflood400`` passes at
+       1,000
+   * - E6
+     - Rewiring spares changes no cell, so the flow's ECO round routes nothing and
+       the old wires short the new nets.
+     - moderate
+     - The late change records every net on which it connects or disconnects a pin
+       and routes exactly those.
+     - the late change's sign-off (not part of 1.2)
+   * - E7
+     - A base re-placed for spares can move its slack past the record's 2% of the
+       period, so a first ``--release`` run fails ``record``.
+     - moderate
+     - Each release first runs whole with ``--record`` from a clean checkout and
+       commits ``runs/signoff.csv``, and only then runs with ``--release``.
+     - runs 18 and 19
+   * - F1
+     - ``scan_en`` had no port buffer: the chip's driver saw five cell inputs in A
+       and two in B, since port buffering skips an input under case analysis.
+     - moderate
+     - One BUFx4 is inserted at the port before design repair and held against
+       repair with the other port buffers (728 on each revision).
+     - run 18, ``flow/port_buffers.tcl``, sign-off's electrical check
+   * - F2
+     - Global routing's clean-up sessions logged what overflow was left after ten
+       sessions and let the flow go on to detailed routing.
+     - moderate
+     - The step stops on any gcell edge left over capacity.
+     - ``make check-global-route-bad-input``, run 18 (one session left none)
+   * - F3
+     - B's VSS drop rose to 1.84% (run 16) at a cell under the descriptor ring's first
+       macro, with 40 VSS vias between M4 and M5 left out under both grids.
+     - moderate
+     - The macro grids' halo was 0.5 um on every side, so the core's M5 straps
+       stopped one rail short of the top row under each macro, whose upper rail is
+       VSS, and the grids of stacked table macros overlapped. The halo is now 0.2
+       um at the bottom and top (``flow/pdn.tcl``).
+     - run 18's drop on every rail, before and after in its record
+   * - F4
+     - The run records gave slack figures but no path.
+     - minor
+     - Each sign-off run record carries the worst setup path at SS and the worst
+       hold path at FF in ``func`` and a table of the worst slack by unit and path
+       type (``scripts/path_report.py``, seen to fail on a cut report).
+     - runs 18 and 19
+   * - F5
+     - The BACKLOG_THRESHOLD hazard of E5.
+     - moderate
+     - As E5.
+     - as E5
+   * - F6
+     - Tags do not travel with a clean copy of the repository, so ``v1.0`` and
+       ``v1.1`` cannot be found from it.
+     - minor
+     - Each release is named by its commit in the README's release table.
+     - the README

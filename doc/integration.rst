@@ -46,9 +46,8 @@ B's pins with A's (``scripts/pin_compare.py``).
 
 Each signal pin meets one buffer or inverter of the block's own, which timing repair
 may not resize or remove (``flow/port_buffers.tcl``), so the chip's driver sees one
-cell input there. The exceptions: ``clk`` and ``cfg_clk`` enter their clock trees at
-one buffer each, and ``scan_en`` drives its tree's first cells directly, five cell
-inputs in A and two in B (run 16).
+cell input there, ``scan_en`` included from release 1.2 on. ``clk`` and ``cfg_clk``
+enter their clock trees at one buffer each.
 
 Clocks and port budgets
 -----------------------
@@ -187,6 +186,20 @@ must be held low and the scan outputs are not observed. The chains are stitched 
 location, so their order differs between the revisions while their lengths do not.
 
 .. include:: generated/chains.inc
+
+Spare cells
+-----------
+
+From release 1.2 on, both layouts hold spare cells for late changes in the metal
+layers: groups on a 28 um grid over the core, the pin channels and the macro row's
+spare width included, with every site within 20 um of a group. Each group holds
+NAND2, NOR2, two inverters, two buffers, XOR2, XNOR2, AOI22, OAI22 and AO22 with their
+inputs on a tie cell and their outputs open, and two SDFHx1 scan flops on ``clk``,
+in the scan chains like every register. Revision A holds 55 groups (770 cells,
+109.1 um2) and B 54 (756 cells, 107.1 um2). The cells are named ``spare_*`` and stay
+in the hand-off netlists, with the spare flops in the chain tables above, so the
+chip's netlist and test patterns must keep them. The specification's Spare cells
+section gives the grid and how a change takes a spare.
 
 Power
 -----
