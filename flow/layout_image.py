@@ -23,6 +23,7 @@ UNITS = [
     ("u_regs", "register port", 0x9050b0),
 ]
 TREES = ("trees", "clock and scan trees", 0x707070)
+SPARES = ("spares", "spare cells", 0x101010)
 TREE_NAMES = re.compile(r"^(clkbuf_|sram_clock_buffer|u_rst_sync\.|u_cfg_rst_sync\.)")
 
 MACROS = [
@@ -122,6 +123,9 @@ def unit_of_cells(components, nets):
         if TREE_NAMES.match(name):
             unit[name] = TREES[0]
             continue
+        if name.startswith("spare_"):
+            unit[name] = SPARES[0]
+            continue
         prefix = name.split(".", 1)[0]
         unit[name] = prefix if prefix in prefixes else None
 
@@ -141,7 +145,7 @@ def unit_of_cells(components, nets):
                 for index in nets_of[name]:
                     for other in nets[index]:
                         value = unit.get(other)
-                        if value is not None and value != TREES[0]:
+                        if value is not None and value not in (TREES[0], SPARES[0]):
                             votes[value] += 1
                 if votes:
                     found[name] = votes.most_common(1)[0][0]
@@ -220,7 +224,7 @@ def draw(die, components, pins, straps, unit, sizes, png, title):
 
     # STANDARD CELLS
     cells = {}
-    for prefix, _, colour in UNITS + [TREES]:
+    for prefix, _, colour in UNITS + [TREES, SPARES]:
         cells[prefix] = layer(prefix, colour)
     for name, value in unit.items():
         master, x, y, orient = components[name]
@@ -249,7 +253,7 @@ def draw(die, components, pins, straps, unit, sizes, png, title):
     captions = layer("legend", 0xffffff)
     if title:
         text(captions, title, pixels(0, 24), db.HAlign.HAlignLeft)
-    entries = [(cells[prefix], label) for prefix, label, _ in UNITS + [TREES]]
+    entries = [(cells[prefix], label) for prefix, label, _ in UNITS + [TREES, SPARES]]
     entries.append((strap_lines, "supply straps"))
     for index, (shapes, label) in enumerate(entries):
         corner = pixels(220 * (index % 4), 46 + 18 * (index // 4))
