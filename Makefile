@@ -93,6 +93,8 @@ ci-floorplan: ci-flow
 	$(MAKE) check-floorplan REVISION=a
 	$(MAKE) check-floorplan-bad-input
 	$(MAKE) check-scan-en-bad-input REVISION=a
+	$(MAKE) check-spare-count-bad-input REVISION=a
+	$(MAKE) check-eco-dir-bad-input REVISION=a
 	$(MAKE) check-bad-inputs
 
 ci-flow-b:
