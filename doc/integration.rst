@@ -14,12 +14,11 @@ each revision's final DEF, its scan chain list, its hand-off views and
 ``runs/signoff.csv``, and are written again whenever the layouts change. Each names
 the run whose layouts it was made from.
 
-The tables below were made from run 16's layouts (``make integration-tables
-LAYOUT_RUN=16`` on its build, after ``make handoff`` for each revision, whose views read
-back 23 of 23 on each). Release 1.1 (tag ``v1.1``) hands over these layouts: its
-release run (run 17) built them again byte for byte, its views read back 23 of 23, and
-the tables made from its build equal these. Release 1.0 (tag ``v1.0``) hands over the
-views of run 12's layouts; its tables are those of that tag.
+The tables below were made from run 18's layouts (``make integration-tables
+LAYOUT_RUN=18`` on its build, after ``make handoff`` for each revision, whose views read
+back 23 of 23 on each). Release 1.2 hands over these layouts. Releases 1.1 and 1.0 hand
+over the views of run 16's and run 12's layouts; their tables are those of their
+commits (de27a50 and 8741e88).
 
 Outline
 -------
@@ -131,9 +130,9 @@ neighbour meets its budget when its own registers are clocked at that mean arriv
 The hand-off constraints (``kuskokwim_scp_REVISION.MODE.CORNER.sdc``) carry the same
 budgets as plain numbers that count from the clock's edge at the block's pin, with
 an ideal edge there. The mean arrival is added to every input delay and taken off
-every output delay. On revision A of run 16 at SS, for example, the mean arrival of
-``clk`` is 313.5 ps, so ingress reads ``set_input_delay -clock clk -max 713.5`` for its
-budget of 400 ps, and egress ``set_output_delay -clock clk -max 186.5`` for 500 ps.
+every output delay. On revision A of run 18 at SS, for example, the mean arrival of
+``clk`` is 330.1 ps, so ingress reads ``set_input_delay -clock clk -max 730.1`` for its
+budget of 400 ps, and egress ``set_output_delay -clock clk -max 169.9`` for 500 ps.
 The arrival differs by corner, so there is one file for each mode and corner, and
 each states its arrivals in its first lines:
 
@@ -293,6 +292,9 @@ Software rules
 - Keep TICK_SHIFT at 15 or more (16 after reset), so that a sweep pass ends within
   one tick and records are freed within the windows that the interface document
   gives.
+- Keep BACKLOG_THRESHOLD at 400 or below (384 after reset). Above 400 a flood of
+  INITs mixed with forwarded traffic can fill the egress buffer to the point where
+  ingress is held back, below one beat per cycle (release 1.2's known gap).
 
 Differences between A and B
 ---------------------------
@@ -300,12 +302,14 @@ Differences between A and B
 - Outline: B's die is lower by a strip taken from the logic band (8.64 um since run 11),
   and its macro row sits that much lower. Width, origin, the south edge and every
   pin are the same.
-- Utilization: 52.3% at the start and 59.1% after routing in A, 56.5% and 64.1% in
-  B (run 16).
+- Utilization: 52.7% at the start and 59.6% after routing in A, 56.9% and 64.5% in
+  B (run 18), spare cells included.
 - Bumps: the grid is centred on each core, with five rows over A and four over B (see
   the generated supply table).
 - Timing: the netlists differ in their buffers and clock trees, so the Liberty views,
   the clock arrivals and the hand-off constraints differ. Both met every corner in
-  the sign-off of run 16, A with 52.9 ps of setup slack at SS and B with 55.0 ps.
+  the sign-off of run 18, A with 49.4 ps of setup slack at SS and B with 62.2 ps.
+- Spare cells: 55 groups in A and 54 in B, on the same grid but for the groups that
+  the macro row's lower edge moves.
 - The scan chains have the same lengths but a different order of registers.
 - RTL, registers, constraints and software rules are the same.

@@ -41,6 +41,8 @@ run   what                        reached      WNS     TNS    hold   overflow  D
 16    sign-off of B (75acd14)     GDS          +55.0   0      +13.9  0         0      17,298
 17    release of A (v1.1)         GDS          +52.9   0      +14.9  0         0      17,229
 17    release of B (v1.1)         GDS          +55.0   0      +13.9  0         0      17,298
+18    sign-off of A (15ba34f)     GDS          +49.4   0      +15.0  0         0      17,356
+18    sign-off of B (15ba34f)     GDS          +62.2   0      +15.6  0         0      17,399
 ====  ==========================  ===========  ======  =====  =====  ========  =====  ======
 
 Run 14's rows marked v1.0 are commit 8741e88, tagged ``v1.0``; run 17's rows are commit
