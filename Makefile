@@ -3,7 +3,7 @@ REVISION ?= a
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci ci-rtl ci-a ci-b ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-model \
+.PHONY: all ci ci-rtl ci-frozen ci-eco ci-a ci-b ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-model \
 	ci-flow-b ci-early-b ci-floorplan-b bench bench-misses model units signoff signoff-a signoff-b \
 	handoff checks
 
@@ -12,6 +12,7 @@ all: final
 include flow/flow.mk
 include tools/tools.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 # FUNCTION
 bench:
@@ -66,8 +67,17 @@ ci-model:
 ci:
 	$(MAKE) -j 3 --output-sync=recurse ci-rtl ci-a ci-b
 
+# The function part checks the frozen tree and the late change's patched copy side by
+# side, with half of the sign-off jobs each. One after the other they would take about
+# 22 minutes.
 ci-rtl:
+	$(MAKE) -j 2 --output-sync=recurse ci-frozen ci-eco SIGNOFF_JOBS=$$(( ($(SIGNOFF_JOBS) + 1) / 2 ))
+
+ci-frozen:
 	$(MAKE) -j 1 ci-model ci-function bench-misses
+
+ci-eco:
+	$(MAKE) -j 1 eco-bench eco-function
 
 ci-a:
 	$(MAKE) -j 1 ci-flow ci-equivalence ci-early ci-floorplan
