@@ -706,7 +706,8 @@ Word addresses. All registers are in the ``cfg_clk`` domain except the counters.
      - BACKLOG_THRESHOLD
      - RW
      - 384
-     - [9:0] egress backlog in beats at or above which INITs are dropped
+     - [9:0] egress backlog in beats at or above which INITs are dropped. From
+       release 1.3 on, values above 400 act as 400.
    * - 0x020-0x02F
      - COUNT_0..15
      - RO, write clears
@@ -755,6 +756,37 @@ after its last packet, plus the time a pass takes. A pass visits one record at a
 and, without other record changes in its way, takes at most 24 ``clk`` cycles per
 record, so with TICK_SHIFT at 15 or more it ends within one tick.
 
+Backlog threshold
+~~~~~~~~~~~~~~~~~
+
+An INIT is answered only while the egress backlog is below the threshold in effect.
+Release 1.3 bounds that threshold at 400 beats, as a late change (ECO) to release
+1.2. In 1.2 a higher threshold lets INITs that were already admitted fill the egress
+buffer to the 496 beats at which ingress is held back, for example under forwarded
+traffic of 11 beats in every 12 cycles with an INIT in each 12. The register itself
+is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - BACKLOG_THRESHOLD written
+     - reads back
+     - threshold in effect, 1.2
+     - threshold in effect, 1.3
+   * - 0 to 400
+     - the value written
+     - the value written
+     - the value written
+   * - 401 to 1023
+     - the value written
+     - the value written
+     - 400
+
+With a threshold of 0 every INIT is dropped as ``init_busy``. Software that wrote a
+value above 400 sees more INITs dropped as ``init_busy`` on 1.3 under such a mix, and
+ingress stays at one beat per cycle.
+
 Counters
 ~~~~~~~~
 
@@ -784,8 +816,8 @@ order: framing (``tkeep``, length), CRC, chunk format, then the causes of its ty
    * - 4
      - ``init_busy``
      - INITs dropped because the sign core is full, the egress backlog is at or above
-       the threshold, no record is free, or the generated share of the hold buffer
-       has no room
+       the threshold in effect, no record is free, or the generated share of the
+       hold buffer has no room
    * - 5
      - ``echo_queue_full``
      - COOKIE-ECHOs dropped for lack of a verify queue place or generated space

@@ -157,11 +157,20 @@ through and count on both sides. A cookie of 29 bytes or more would make the INI
 The reference model checks that the sustained workload generates no more beats
 than it consumes over its window.
 
-INITs are answered only while the egress backlog is below BACKLOG_THRESHOLD (384
-beats). Above it, generated packets already accepted can still delay egress reads by
-at most the 96 generated words of the hold buffer, so the backlog stays below 384 + 96
-= 480 beats, under the 496 at which ingress is held back (512 less 16 beats for the
-pipeline).
+INITs are answered only while the egress backlog is below the threshold in effect,
+which is the lower of BACKLOG_THRESHOLD (384 beats after reset) and a bound of 400
+beats. Above the threshold, generated packets already accepted can still delay egress
+reads by at most the 96 generated words of the hold buffer, so the backlog stays below
+the threshold plus 96 beats. Ingress is held back at 496 beats (512 less 16 for the
+pipeline), and the backlog stays under that only for a threshold of at most 496 - 96 =
+400 beats, which gives the bound. At the reset value the backlog stays below 480
+beats.
+
+The bound matters under a steady mix of INITs and forwarded traffic. With forwarded
+packets of 11 beats and one INIT in every 12 cycles, each answered INIT adds a
+two-beat INIT-ACK, so 13 beats must leave in every 12 cycles and the backlog rises
+until INITs are refused. With the threshold in effect at 400 or below it levels off
+under 496, and ingress keeps one beat per cycle.
 
 Each packet in the egress buffer also has a descriptor, from the cycle its last beat is
 written until its first beat leaves: the beat count, the number of words in the last
@@ -188,6 +197,33 @@ With ``m_axis_tready`` high the descriptors run short only when 248 packets or m
 wait, for example behind a packet of about 244 beats or more that is followed by
 one-beat packets without a gap.
 
+Backlog bound in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases up to 1.2 compare the backlog with BACKLOG_THRESHOLD alone, and the register
+takes any 10-bit value. A threshold above 400 therefore lets the mix above fill the
+egress buffer to 496 beats and hold ingress back. In the testbench's mixed flood at a
+threshold of 1023, the 1.2 RTL takes 922 beats per 1,000 cycles.
+
+Release 1.3 adds the bound as its first late change. The INIT admission term of the
+cookie engine gets one more input, backlog < 400, which compares the 10-bit backlog
+with a constant. The register and its snapshot are unchanged, so software reads back
+what it wrote, and a threshold above 400 acts as 400, as TICK_SHIFT clamps its own
+range. We put the bound at the admission because it is the smallest form of the
+change. A clamp of the value after the register, where it would still read back,
+takes ten 2:1 selects. Since 400 is 0b0110010000, the backlog is 400 or more when bit
+9 is 1, or when bits 8 and 7 are both 1 and any of bits 6 to 4 is 1. With the AND into
+the admission term this fits in the gates of one spare group (NAND2, NOR2, both
+inverters, AOI22, OAI22 and AO22).
+
+The change is made as an ECO. The 1.2 RTL, testbench, model and cases stay as
+released, so that make rebuilds 1.2's layout. The RTL and testbench changes are
+patches in eco/threshold/, which ``make eco-tree`` applies in name order to a copy of
+the sources in build/eco/threshold/tree. ``make eco-bench`` runs the testbench on that
+copy, and ``make eco-function`` runs the sign-off command's design, bench, coverage and
+mutant checks there. In the layout the change is made in the metal layers from spare
+cells, on 1.2's routed database.
+
 Association handshake
 ---------------------
 
@@ -197,12 +233,12 @@ OPEN only through the commit unit.
 
 1. **INIT from the client** (tag 0). The INIT is accepted if its fields are valid,
    the active key is valid, a place is free in the two-entry sign queue, the egress
-   backlog is below the threshold, the allocator offers a free index, and the hold
-   buffer has 2 generated words, which are then taken. The index is the first free
-   record at or after a rotating pointer over the free-record map, which then moves
-   past it. It is not reserved. The sign core computes the MAC over T, the INIT's
-   fields, the timestamp word and the path handle, and the INIT-ACK is built with the
-   cookie, written to the hold buffer and counted in ``initack_sent``.
+   backlog is below the threshold in effect, the allocator offers a free index, and
+   the hold buffer has 2 generated words, which are then taken. The index is the
+   first free record at or after a rotating pointer over the free-record map, which
+   then moves past it. It is not reserved. The sign core computes the MAC over T, the
+   INIT's fields, the timestamp word and the path handle, and the INIT-ACK is built
+   with the cookie, written to the hold buffer and counted in ``initack_sent``.
 2. **COOKIE-ECHO from the client** (tag T). The key index and the lifetime are
    checked first, then the packet takes a place in the four-entry verify queue and 1
    generated word. The verify core recomputes the MAC from T, the cookie and the path
@@ -952,6 +988,11 @@ are printed as ``FIGURE name value``.
        power-up. ``cfg_rst_n`` alone sets EPOCH to 0 and the next ``rst_n`` makes
        it 1 (first T 0x08000800 with an equal-halves key). An ``rst_n`` that begins
        inside ``cfg_rst_n`` and ends after it leaves EPOCH at 0.
+
+The mixed flood of the Egress bandwidth section runs with BACKLOG_THRESHOLD at 1023,
+401, 400 and the reset value of 384, and ingress must take one beat per cycle in each.
+At 1023 the 1.2 RTL misses that, which ``make bench-misses`` keeps as a listed miss,
+and the case must pass on the copy that carries the change of release 1.3.
 
 Beyond the testbench, ``make model`` runs the two Murphi models, and the project's
 own scripts run a scan shift simulation through every chain, a short four-state
