@@ -60,3 +60,16 @@ eco-bench: $(ECO_BUILD)/tree.done
 eco-function: $(ECO_BUILD)/tree.done
 	cd $(ECO_TREE) && signoff run signoff/kuskokwim_scp_a.toml --only design,bench,mutants,coverage \
 		--out $(abspath $(ECO_BUILD))/signoff -j $(SIGNOFF_JOBS)
+
+# REFERENCE NETLIST
+# The patched copy's RTL through the frozen synthesis script and constraints, as the
+# reference for the late change's equivalence. The file list is the copy's own.
+.PHONY: eco-synth
+eco-synth: $(ECO_BUILD)/synth/synth.v
+
+$(ECO_BUILD)/synth/synth.v: FLOW_SOURCES = $(addprefix $(ECO_TREE)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_TREE)/design.json))
+$(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/tree.done constraints/func.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	@test -n "$(strip $(FLOW_SOURCES))" || { echo "$(ECO_TREE)/design.json lists no RTL"; exit 1; }
+	$(call run_synthesis,$(@D))
+
