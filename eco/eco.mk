@@ -73,3 +73,15 @@ $(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/tree.done constraints/func.sdc tools/sy
 	@test -n "$(strip $(FLOW_SOURCES))" || { echo "$(ECO_TREE)/design.json lists no RTL"; exit 1; }
 	$(call run_synthesis,$(@D))
 
+# BASE CHECK
+# make eco-base REVISION=a|b: the layout change starts from release 1.2's final DEF. Its
+# SHA-256 must match the one recorded for the revision before the change reads anything
+# else in eco/.
+eco_base_check = lines=$$(grep -c ' build/$(REVISION)/final\.def$$' eco/base.sha256) \
+	&& [ "$$lines" = 1 ] || { echo "eco/base.sha256 has no single line for build/$(REVISION)/final.def"; exit 1; }; \
+	sed -n 's| build/$(REVISION)/final\.def$$| $1|p' eco/base.sha256 | sha256sum --check --strict \
+	|| { echo "$1 is not release 1.2's layout of revision $(REVISION): the late change cannot start from it"; exit 1; }
+
+.PHONY: eco-base
+eco-base: $(FLOW_BUILD)/final.def
+	$(call eco_base_check,$<)
