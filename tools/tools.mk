@@ -13,9 +13,16 @@ run_synthesis = $(SYNTH_TOOL) tools/synth.tcl $1 kuskokwim_scp constraints/func.
 
 # LAYOUT
 # $(call run_layout,TARGETS): ORFS targets on this revision's work folder.
-run_layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# $(call run_layout_at,WORK,TARGETS): the same on another work folder, such as a late
+# change's own.
+run_layout_at = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) REVISION=$(REVISION) \
-	WORK_HOME=$(abspath $(FLOW_BUILD))/orfs OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(TOOL_THREADS) $1
+	WORK_HOME=$(abspath $1) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(TOOL_THREADS) $2
+run_layout = $(call run_layout_at,$(FLOW_BUILD)/orfs,$1)
+
+# $(call run_layout_script,SCRIPT,LOG): a layout script of its own in a fresh session of
+# the router, with the settings that its caller puts in the environment.
+run_layout_script = $(LAYOUT_TOOL) -threads $(TOOL_THREADS) -exit $1 > $2 2>&1 || { tail -20 $2; exit 1; }
 
 # $(call run_export,ODB,DEF,NETLIST): a stage's database as DEF and Verilog, for other tools.
 run_export = VIEW_ODB=$1 VIEW_DEF=$2 VIEW_NETLIST=$3 $(LAYOUT_TOOL) -exit flow/export.tcl > $(basename $1).export.log 2>&1 \
