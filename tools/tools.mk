@@ -11,6 +11,12 @@ TOOL_THREADS ?= 4
 run_synthesis = $(SYNTH_TOOL) tools/synth.tcl $1 kuskokwim_scp constraints/func.sdc $(FLOW_SOURCES) > $1/synth.log 2>&1 \
 	|| { tail -20 $1/synth.log; exit 1; }
 
+# $(call run_reference_synthesis,record|like,CHOICES,OUT_DIR,SOURCES): the frozen
+# script, its synthesis recorded into CHOICES or built like that record.
+# A build like the record prints how many operators followed it.
+run_reference_synthesis = $(SYNTH_TOOL) tools/synth_reference.tcl $1 $2 $3 kuskokwim_scp constraints/func.sdc $4 > $3/synth.log 2>&1 \
+	|| { tail -20 $3/synth.log; exit 1; } $(if $(filter like,$1),; grep 'FLOW-063' $3/synth.log)
+
 # LAYOUT
 # $(call run_layout,TARGETS): ORFS targets on this revision's work folder.
 # $(call run_layout_at,WORK,TARGETS): the same on another work folder, such as a late
