@@ -63,15 +63,24 @@ eco-function: $(ECO_BUILD)/tree.done
 
 # REFERENCE NETLIST
 # The patched copy's RTL through the frozen synthesis script and constraints, as the
-# reference for the late change's equivalence. The file list is the copy's own.
+# reference for the late change's equivalence. Built freely, synthesis gives other forms
+# to operators across the design, and the equivalence check then left 32 CRC registers
+# undecided; so the frozen RTL is synthesized again first, with a record of its choices
+# (tools/synth_reference.tcl), and must give release 1.2's netlist exactly, and the
+# patched RTL is then built like that record. The file list is the copy's own.
+ECO_BASE_SYNTH = $(ECO_BUILD)/base_synth
 .PHONY: eco-synth
 eco-synth: $(ECO_BUILD)/synth/synth.v
 
-$(ECO_BUILD)/synth/synth.v: FLOW_SOURCES = $(addprefix $(ECO_TREE)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_TREE)/design.json))
-$(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/tree.done constraints/func.sdc tools/synth.tcl
-	@mkdir -p $(@D)
-	@test -n "$(strip $(FLOW_SOURCES))" || { echo "$(ECO_TREE)/design.json lists no RTL"; exit 1; }
-	$(call run_synthesis,$(@D))
+$(ECO_BUILD)/synth/synth.v: ECO_TREE_SOURCES = $(addprefix $(ECO_TREE)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_TREE)/design.json))
+$(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/tree.done constraints/func.sdc tools/synth.tcl tools/synth_reference.tcl
+	$(MAKE) --no-print-directory synth REVISION=a
+	rm -rf $(ECO_BASE_SYNTH) $(@D)
+	mkdir -p $(ECO_BASE_SYNTH) $(@D)
+	$(call run_reference_synthesis,record,$(abspath $(ECO_BASE_SYNTH))/choices.txt,$(ECO_BASE_SYNTH),$(FLOW_SOURCES))
+	cmp $(ECO_BASE_SYNTH)/synth.v build/a/synth.v || { echo "the recorded synthesis is not release 1.2's"; exit 1; }
+	@test -n "$(strip $(ECO_TREE_SOURCES))" || { echo "$(ECO_TREE)/design.json lists no RTL"; exit 1; }
+	$(call run_reference_synthesis,like,$(abspath $(ECO_BASE_SYNTH))/choices.txt,$(@D),$(ECO_TREE_SOURCES))
 
 # BASE CHECK
 # make eco-base REVISION=a|b: the layout change starts from release 1.2's final DEF. Its
@@ -85,3 +94,145 @@ eco_base_check = lines=$$(grep -c ' build/$(REVISION)/final\.def$$' eco/base.sha
 .PHONY: eco-base
 eco-base: $(FLOW_BUILD)/final.def
 	$(call eco_base_check,$<)
+
+# DESIGN OF THE PATCHED COPY
+# The copy's design.json with its files named from the project root, for the change's
+# sign-off configurations.
+ECO_DESIGN = $(ECO_BUILD)/design.json
+.PHONY: eco-design
+eco-design: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_BUILD)/tree.done scripts/eco_design.py
+	python3 scripts/eco_design.py $(ECO_TREE) $@
+
+# LAYOUT CHANGE
+# make eco-layout REVISION=a|b: the change made in the metal layers of release 1.2's
+# routed database, into $(ECO_BUILD)/REVISION. The base is built by the frozen flow and
+# checked against its recorded SHA-256 first; only then does a make of its own read the
+# change's layout script in eco/. It runs again when the content of the base's DEF, of
+# the change's script or of the ECO round's own scripts changes.
+#
+# The round (flow/eco_route.tcl) edits the base database with eco/CHANGE/layout.tcl,
+# which connects spare cells alone and lists every net that it touched; it holds every
+# other net as special wiring and routes the touched ones. scripts/eco_splice.py puts the
+# touched nets' entries into the base DEF, line for line, and flow/eco_finish.tcl reads
+# that into the final database and netlist. The GDS is streamed from the final DEF by the
+# stock flow's merge step, in the change's own work folder.
+ECO_LAYOUT = $(ECO_BUILD)/$(REVISION)
+ECO_RESULTS = $(ECO_LAYOUT)/orfs/results/asap7/kuskokwim_scp_$(REVISION)/base
+ECO_LOGS = $(ECO_LAYOUT)/orfs/logs/asap7/kuskokwim_scp_$(REVISION)/base
+ECO_LAYOUT_FILES = $(FLOW_BUILD)/final.def eco/$(ECO_CHANGE)/layout.tcl flow/eco_route.tcl flow/eco_finish.tcl scripts/eco_splice.py
+ECO_MIN_LAYER = M2
+ECO_MAX_LAYER = M7
+
+.PHONY: eco-layout eco-layout-stage
+eco-layout: $(FLOW_BUILD)/final.def
+	$(call eco_base_check,$<)
+	$(MAKE) --no-print-directory eco-layout-stage REVISION=$(REVISION)
+
+eco-layout-stage: $(ECO_LAYOUT)/final.def
+
+$(ECO_LAYOUT)/layout.sum: eco-force
+	@mkdir -p $(@D)
+	@{ echo "revision $(REVISION) layers $(ECO_MIN_LAYER)-$(ECO_MAX_LAYER)"; sha256sum $(ECO_LAYOUT_FILES); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-layout: inputs changed"; fi
+
+$(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/layout.sum
+	rm -rf $(ECO_LAYOUT)/work $(ECO_LAYOUT)/orfs $(ECO_LAYOUT)/final.*
+	mkdir -p $(ECO_LAYOUT)/work $(ECO_RESULTS) $(ECO_LOGS)
+	ECO_BASE=$(FLOW_BUILD)/final.odb ECO_SCRIPT=eco/$(ECO_CHANGE)/layout.tcl REVISION=$(REVISION) \
+	ECO_TOUCHED=$(ECO_LAYOUT)/touched.txt ECO_EDIT_ODB=$(ECO_LAYOUT)/work/edit.odb \
+	ECO_ROUTED_DEF=$(ECO_LAYOUT)/work/routed.def ECO_DRC_REPORT=$(ECO_LAYOUT)/work/route_drc.rpt \
+	ECO_MIN_LAYER=$(ECO_MIN_LAYER) ECO_MAX_LAYER=$(ECO_MAX_LAYER) \
+		$(call run_layout_script,flow/eco_route.tcl,$(ECO_LAYOUT)/route.log)
+	@if [ -s $(ECO_LAYOUT)/work/route_drc.rpt ]; then cat $(ECO_LAYOUT)/work/route_drc.rpt | head -20; echo "eco-layout: the router left violations"; exit 1; fi
+	python3 scripts/eco_splice.py $(FLOW_BUILD)/final.def $(ECO_LAYOUT)/work/routed.def $(ECO_LAYOUT)/touched.txt \
+		$(ECO_LAYOUT)/work/spliced.def | tee $(ECO_LAYOUT)/splice.log
+	ECO_EDIT_ODB=$(ECO_LAYOUT)/work/edit.odb ECO_FINAL_DEF=$(ECO_LAYOUT)/work/spliced.def ECO_TOUCHED=$(ECO_LAYOUT)/touched.txt \
+	ECO_FINAL_ODB=$(ECO_LAYOUT)/final.odb ECO_FINAL_V=$(ECO_LAYOUT)/final.v \
+		$(call run_layout_script,flow/eco_finish.tcl,$(ECO_LAYOUT)/finish.log)
+	$(call spare_count,$(ECO_LAYOUT)/final.odb)
+	cp $(FLOW_BUILD)/final.sdc $(ECO_LAYOUT)/final.sdc
+	cp $(ECO_LAYOUT)/work/spliced.def $(ECO_RESULTS)/6_final.def
+	$(call run_layout_at,$(ECO_LAYOUT)/orfs,do-gds) > $(ECO_LAYOUT)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/gds.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_LAYOUT)/final.gds
+	python3 scripts/slvt_share.py $(ECO_LAYOUT)/final.v
+	cp $(ECO_LAYOUT)/work/spliced.def $@
+
+# ALL OF THE CHANGE
+# Both revisions' bases and changes, the reference netlist and the copy's design.
+.PHONY: eco-all
+eco-all: eco-design eco-synth
+	for revision in a b; do $(MAKE) --no-print-directory eco-layout REVISION=$$revision || exit 1; done
+
+# FUNCTION OF THE CHANGED NETS
+# The changed netlist simulated on random states: the change's two new outputs must
+# carry "backlog < 400" and the new init_room term (scripts/eco_find_nets.py). The
+# proof is the sign-off equivalence check; this is a quick guard after the layout
+# change, seen to fail on a copy of the netlist with one input of the change's OAI22
+# moved from backlog bit 9 to bit 8.
+.PHONY: eco-nets eco-nets-bad-input
+eco-nets: $(ECO_LAYOUT)/final.def
+	python3 scripts/eco_find_nets.py $(ECO_LAYOUT)/final.v --change
+
+eco-nets-bad-input: $(ECO_LAYOUT)/final.def
+	sed '/ spare_g[0-9]*_oai22 /,/;/ s/\.A1(_080045_)/.A1(_076515_)/' $(ECO_LAYOUT)/final.v > $(ECO_LAYOUT)/work/bad_nets.v
+	! cmp -s $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/work/bad_nets.v
+	status=0; python3 scripts/eco_find_nets.py $(ECO_LAYOUT)/work/bad_nets.v --change > $(ECO_LAYOUT)/work/bad_nets.log 2>&1 || status=$$?; \
+	cat $(ECO_LAYOUT)/work/bad_nets.log | grep -e FAIL -e PASS; [ $$status -eq 1 ]
+	grep -q 'FAIL eco_thr_below400 does not carry below400' $(ECO_LAYOUT)/work/bad_nets.log
+
+# OWN CHECKS ON THE CHANGED LAYOUTS
+# Scan flush of the changed netlist (on the base's chain list: the change takes no spare
+# flop), starting and final utilization, threshold mix, clock gating, and the pins of
+# both changed layouts against each other.
+.PHONY: eco-checks
+eco-checks:
+	for revision in a b; do \
+		layout=$(ECO_BUILD)/$$revision; \
+		$(MAKE) --no-print-directory eco-nets REVISION=$$revision || exit 1; \
+		$(MAKE) --no-print-directory check-scan check-util check-slvt check-gating REVISION=$$revision \
+			SCAN_NETLIST=$$layout/final.v UTIL_FINAL_DEF=$$layout/final.def SLVT_DESIGN=$$layout/final.def \
+			GATING_NETLIST=$$layout/final.v CHECK_WORK=build/checks/$(ECO_CHANGE)_$$revision || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-pins PINS_A=$(ECO_BUILD)/a/final.def PINS_B=$(ECO_BUILD)/b/final.def
+
+# HAND-OFF VIEWS OF THE CHANGE
+# make eco-handoff REVISION=a|b: the views of the changed layout, made and read back as
+# the base's are, then their LEF and Liberty compared with the base's (build/REVISION/
+# handoff, made by make handoff). The change adds no port and touches no path from or to
+# a port, so no pin group of either may differ.
+ECO_HANDOFF = $(ECO_LAYOUT)/handoff
+ECO_HANDOFF_WORK = $(ECO_LAYOUT)/handoff_work
+ECO_VIEWS_MAY_DIFFER ?=
+.PHONY: eco-handoff
+eco-handoff: $(ECO_LAYOUT)/final.def
+	$(MAKE) --no-print-directory handoff REVISION=$(REVISION)
+	@rm -rf $(ECO_HANDOFF) $(ECO_HANDOFF_WORK)
+	@mkdir -p $(ECO_HANDOFF) $(ECO_HANDOFF_WORK)
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,\
+		$(call run_handoff,$(ECO_LAYOUT)/final.odb,$(ECO_HANDOFF),$(ECO_HANDOFF_WORK),$(HANDOFF_NAME),$(corner),$(mode)) &&)) true
+	cp $(ECO_LAYOUT)/final.gds $(ECO_HANDOFF)/$(HANDOFF_NAME).gds
+	READBACK_STA=$(HANDOFF_STA) python3 scripts/handoff_readback.py $(ECO_HANDOFF) $(HANDOFF_NAME) \
+		$(ECO_LAYOUT)/final.def --work $(ECO_HANDOFF_WORK)/readback
+	python3 scripts/view_compare.py $(HANDOFF_DIR) $(HANDOFF_NAME) $(ECO_HANDOFF) $(HANDOFF_NAME) \
+		$(if $(ECO_VIEWS_MAY_DIFFER),--may-differ $(ECO_VIEWS_MAY_DIFFER)) | tee $(ECO_LAYOUT)/views.txt
+
+# The comparison seen to refuse revision A's base views against B's.
+.PHONY: eco-views-bad-input
+eco-views-bad-input:
+	status=0; python3 scripts/view_compare.py build/a/handoff kuskokwim_scp_a build/b/handoff kuskokwim_scp_b \
+		> $(ECO_BUILD)/views_bad_input.log 2>&1 || status=$$?; [ $$status -eq 1 ]
+	grep '^FAIL LEF' $(ECO_BUILD)/views_bad_input.log
+	grep '^FAIL Liberty SS' $(ECO_BUILD)/views_bad_input.log | cut -c1-120
+
+# SIGN-OFF CONFIGURATIONS
+# The change's configurations are written from the revisions' own by scripts/eco_config.py;
+# ECO_NETS is the change's own net count, the bound on nets_rerouted.
+ECO_NETS = 17
+.PHONY: eco-configs eco-configs-check
+eco-configs:
+	for revision in a b; do python3 scripts/eco_config.py $$revision $(ECO_CHANGE) $(ECO_NETS) || exit 1; done
+
+eco-configs-check:
+	for revision in a b; do python3 scripts/eco_config.py $$revision $(ECO_CHANGE) $(ECO_NETS) --check || exit 1; done
