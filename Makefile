@@ -5,7 +5,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: all ci ci-rtl ci-frozen ci-eco ci-a ci-b ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-model \
 	ci-flow-b ci-early-b ci-floorplan-b bench bench-misses model units signoff signoff-a signoff-b \
-	handoff checks
+	signoff-base signoff-eco-a signoff-eco-b eco-views handoff checks
 
 all: final
 
@@ -77,7 +77,7 @@ ci-frozen:
 	$(MAKE) -j 1 ci-model ci-function bench-misses
 
 ci-eco:
-	$(MAKE) -j 1 eco-bench eco-function
+	$(MAKE) -j 1 eco-configs-check eco-bench eco-function
 
 ci-a:
 	$(MAKE) -j 1 ci-flow ci-equivalence ci-early ci-floorplan
@@ -121,8 +121,15 @@ ci-floorplan-b: ci-flow-b
 # Every level from a clean checkout to GDS, the sign-off command on each, and the
 # project's own checks, one after another even under -j: two whole sign-off runs side
 # by side outgrew the 47 GB of the build machine twice (runs 13 and 14).
-.NOTPARALLEL: signoff
-signoff: signoff-a signoff-b checks
+#
+# Release 1.3 is the late change "threshold" on release 1.2's layouts: each revision's
+# base is built by the frozen flow and must equal 1.2's layout byte for byte, the change
+# is made on it in the metal layers (eco/eco.mk), and the change's configurations are
+# signed off. The bases' own configurations stay runnable (make signoff-base).
+.NOTPARALLEL: signoff signoff-base
+signoff: signoff-eco-a signoff-eco-b checks eco-checks eco-views
+
+signoff-base: signoff-a signoff-b checks
 
 # The project's own checks of what the sign-off command does not measure.
 checks:
@@ -139,3 +146,12 @@ signoff-a:
 signoff-b:
 	$(MAKE) final REVISION=b
 	signoff run signoff/kuskokwim_scp_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-eco-a signoff-eco-b: signoff-eco-%:
+	$(MAKE) eco-design eco-synth
+	$(MAKE) eco-layout REVISION=$*
+	signoff run signoff/kuskokwim_scp_$*_$(ECO_CHANGE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Hand-off views of both changed layouts, read back and compared with the bases'.
+eco-views:
+	for revision in a b; do $(MAKE) eco-handoff REVISION=$$revision || exit 1; done
