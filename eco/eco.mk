@@ -63,11 +63,11 @@ eco-function: $(ECO_BUILD)/tree.done
 
 # REFERENCE NETLIST
 # The patched copy's RTL through the frozen synthesis script and constraints, as the
-# reference for the late change's equivalence. Built freely, synthesis gives other forms
-# to operators across the design, and the equivalence check then left 32 CRC registers
-# undecided; so the frozen RTL is synthesized again first, with a record of its choices
-# (tools/synth_reference.tcl), and must give release 1.2's netlist exactly, and the
-# patched RTL is then built like that record. The file list is the copy's own.
+# reference for the late change's equivalence. The frozen RTL is synthesized again
+# first, with a record of its choices (tools/synth_reference.tcl), and must give release
+# 1.2's netlist exactly; the patched RTL is then built like that record, so that the
+# reference keeps 1.2's forms of operators where the change leaves them. The file list is
+# the copy's own.
 ECO_BASE_SYNTH = $(ECO_BUILD)/base_synth
 .PHONY: eco-synth
 eco-synth: $(ECO_BUILD)/synth/synth.v
@@ -183,14 +183,14 @@ eco-nets-bad-input: $(ECO_LAYOUT)/final.def
 	grep -q 'FAIL eco_thr_below400 does not carry below400' $(ECO_LAYOUT)/work/bad_nets.log
 
 # OWN CHECKS ON THE CHANGED LAYOUTS
-# Scan flush of the changed netlist (on the base's chain list: the change takes no spare
+# The new nets' function and the CRC fold cones, each with its bad input; scan flush of the changed netlist (on the base's chain list: the change takes no spare
 # flop), starting and final utilization, threshold mix, clock gating, and the pins of
 # both changed layouts against each other.
 .PHONY: eco-checks
 eco-checks:
 	for revision in a b; do \
 		layout=$(ECO_BUILD)/$$revision; \
-		$(MAKE) --no-print-directory eco-nets REVISION=$$revision || exit 1; \
+		$(MAKE) --no-print-directory eco-nets eco-nets-bad-input eco-cones eco-cones-bad-input REVISION=$$revision || exit 1; \
 		$(MAKE) --no-print-directory check-scan check-util check-slvt check-gating REVISION=$$revision \
 			SCAN_NETLIST=$$layout/final.v UTIL_FINAL_DEF=$$layout/final.def SLVT_DESIGN=$$layout/final.def \
 			GATING_NETLIST=$$layout/final.v CHECK_WORK=build/checks/$(ECO_CHANGE)_$$revision || exit 1; \
@@ -236,3 +236,21 @@ eco-configs:
 
 eco-configs-check:
 	for revision in a b; do python3 scripts/eco_config.py $$revision $(ECO_CHANGE) $(ECO_NETS) --check || exit 1; done
+
+# CRC FOLD CONES
+# The sign-off equivalence check leaves the 32 registers of u_hold.u_crc.s1_contribution
+# undecided between the reference netlist and the changed layout, whose CRC fold XOR trees
+# two syntheses built differently (a pending row). Their cones stand in here, compared on
+# about a million random patterns (scripts/cone_sim.py, evidence and not a proof), and the
+# comparison is seen to fail on a reference with two of these registers' D inputs swapped.
+ECO_CONES = u_hold.u_crc.s1_contribution*
+.PHONY: eco-cones eco-cones-bad-input
+eco-cones: $(ECO_LAYOUT)/final.def $(ECO_BUILD)/synth/synth.v
+	python3 scripts/cone_sim.py $(ECO_LAYOUT)/final.v $(ECO_BUILD)/synth/synth.v --registers '$(ECO_CONES)' \
+		--work $(ECO_LAYOUT)/cones
+
+eco-cones-bad-input: $(ECO_LAYOUT)/final.def $(ECO_BUILD)/synth/synth.v
+	python3 scripts/swap_d.py $(ECO_BUILD)/synth/synth.v 'u_hold.u_crc.s1_contribution[0]$$_DFF_P_' \
+		'u_hold.u_crc.s1_contribution[1]$$_DFF_P_' $(ECO_LAYOUT)/work/swapped_reference.v
+	status=0; python3 scripts/cone_sim.py $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/work/swapped_reference.v \
+		--registers '$(ECO_CONES)' --work $(ECO_LAYOUT)/cones_bad --words 64 || status=$$?; [ $$status -eq 1 ]
