@@ -212,17 +212,41 @@ what it wrote, and a threshold above 400 acts as 400, as TICK_SHIFT clamps its o
 range. We put the bound at the admission because it is the smallest form of the
 change. A clamp of the value after the register, where it would still read back,
 takes ten 2:1 selects. Since 400 is 0b0110010000, the backlog is 400 or more when bit
-9 is 1, or when bits 8 and 7 are both 1 and any of bits 6 to 4 is 1. With the AND into
-the admission term this fits in the gates of one spare group (NAND2, NOR2, both
-inverters, AOI22, OAI22 and AO22).
+9 is 1, or when bits 8 and 7 are both 1 and any of bits 6 to 4 is 1.
 
 The change is made as an ECO. The 1.2 RTL, testbench, model and cases stay as
 released, so that make rebuilds 1.2's layout. The RTL and testbench changes are
 patches in eco/threshold/, which ``make eco-tree`` applies in name order to a copy of
 the sources in build/eco/threshold/tree. ``make eco-bench`` runs the testbench on that
 copy, and ``make eco-function`` runs the sign-off command's design, bench, coverage and
-mutant checks there. In the layout the change is made in the metal layers from spare
-cells, on 1.2's routed database.
+mutant checks there.
+
+In the layout the change is made in the metal layers from spare cells, on 1.2's routed
+database (``make eco-layout``, ``eco/threshold/layout.tcl``). In 1.2's netlist the
+backlog's bits and the term backlog < BACKLOG_THRESHOLD are single nets, so the change
+takes seven spare gates and no cell is added or moved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - group
+     - gates
+     - function
+   * - near the backlog's subtractor (A ``spare_g40``, B ``spare_g50``)
+     - INVx1, NOR2, AOI22, NAND2, OAI22, BUFx4
+     - backlog < 400, as NOT(b9 OR (b8 AND b7 AND (b6 OR b5 OR b4))), driven south
+   * - near the admission logic (``spare_g15`` on both)
+     - NAND2, INVx3
+     - the term AND backlog < 400, to every load that the term had
+
+The AND stands in a second group because the term's loads lie about 70 um south of the
+subtractor. The term keeps its own driver over that distance, and the group's BUFx4
+drives the bound. With the whole change in one group beside the subtractor, its AO22x1
+drove the long wire and the path to the admission's clock gate missed setup by 59 ps
+at SS. Bit 6 is taken from its inverter rather than from the full adder's sum output,
+which is weak. The change connects or disconnects pins on 17 nets (7 of 1.2's, both
+groups' tie nets and 8 new ones), and only these are routed again.
 
 Association handshake
 ---------------------
