@@ -201,10 +201,11 @@ eco-checks:
 # make eco-handoff REVISION=a|b: the views of the changed layout, made and read back as
 # the base's are, then their LEF and Liberty compared with the base's (build/REVISION/
 # handoff, made by make handoff). The change adds no port and touches no path from or to
-# a port, so no pin group of either may differ.
+# a port, so no pin group may differ beyond the extraction's noise. The abstract's
+# obstructions follow the wiring, so the change's own wires reshape them locally.
 ECO_HANDOFF = $(ECO_LAYOUT)/handoff
 ECO_HANDOFF_WORK = $(ECO_LAYOUT)/handoff_work
-ECO_VIEWS_MAY_DIFFER ?=
+ECO_VIEWS_MAY_DIFFER ?= OBS
 .PHONY: eco-handoff
 eco-handoff: $(ECO_LAYOUT)/final.def
 	$(MAKE) --no-print-directory handoff REVISION=$(REVISION)

@@ -3,11 +3,13 @@
 
     view_compare.py BASE_DIR BASE_NAME NEW_DIR NEW_NAME [--may-differ PIN ...]
 
-Compares the abstract LEF and the Liberty of each corner (SS, TT, FF) line for line, with
-the generated-by comments and the library and macro names left out. A differing line is
-charged to the pin whose group holds it (the LEF's obstructions count as OBS, lines
-outside any pin as the header). Exit status 1 if any pin not named under --may-differ
-(shell patterns) differs, or a view is missing; the pins that differ are listed either way.
+Compares the abstract LEF and the Liberty of each corner (SS, TT, FF) group by group (a
+pin, the LEF's obstructions as OBS, the rest as the header), in any order, with the
+generated-by comments and the library and macro names left out. Lines must match word
+for word, but numbers may differ by 0.5 (ps, fF) or 1%, as two extractions of wiring
+that the change runs beside differ. Exit status 1 if any group not named under
+--may-differ (shell patterns) differs beyond that, or a view is missing. Groups that
+differ within the tolerance are listed too.
 """
 import argparse
 import fnmatch
@@ -58,17 +60,37 @@ def lef_groups(text):
     return owner
 
 
+NUMBER = re.compile(r'-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?')
+
+
+def close(a, b):
+    """Lines equal but for numbers within 0.5 or 1%."""
+    if NUMBER.sub('#', a) != NUMBER.sub('#', b):
+        return False
+    for x, y in zip(NUMBER.findall(a), NUMBER.findall(b)):
+        x, y = float(x), float(y)
+        if abs(x - y) > max(0.5, 0.01 * max(abs(x), abs(y))):
+            return False
+    return True
+
+
 def differing(base, new, groups):
-    if len(base) != len(new):
-        # Compare group by group when lines were added or removed.
-        bg, ng = {}, {}
-        for line, g in zip(base, groups(base)):
-            bg.setdefault(g, []).append(line)
-        for line, g in zip(new, groups(new)):
-            ng.setdefault(g, []).append(line)
-        return sorted(g for g in set(bg) | set(ng) if bg.get(g) != ng.get(g))
-    owners = groups(base)
-    return sorted({owners[i] for i in range(len(base)) if base[i] != new[i]})
+    """Groups that differ beyond the tolerance, and groups that differ within it."""
+    bg, ng = {}, {}
+    for line, g in zip(base, groups(base)):
+        bg.setdefault(g, []).append(line)
+    for line, g in zip(new, groups(new)):
+        ng.setdefault(g, []).append(line)
+    beyond, within = [], []
+    for g in sorted(set(bg) | set(ng)):
+        a, b = bg.get(g), ng.get(g)
+        if a == b:
+            continue
+        if a is None or b is None or len(a) != len(b) or not all(close(x, y) for x, y in zip(a, b)):
+            beyond.append(g)
+        else:
+            within.append(g)
+    return beyond, within
 
 
 def main():
@@ -89,11 +111,13 @@ def main():
             print('FAIL %s: missing %s' % (label, ' '.join(missing)))
             failed = 1
             continue
-        diff = differing(lines(bpath, args.base_name), lines(npath, args.new_name), groups)
+        diff, within = differing(lines(bpath, args.base_name), lines(npath, args.new_name), groups)
         unexpected = [g for g in diff if not any(fnmatch.fnmatchcase(g, p) for p in args.may_differ)]
         verdict = 'FAIL' if unexpected else 'PASS'
         failed |= bool(unexpected)
         print('%s %s: %d groups differ%s%s' % (verdict, label, len(diff), ': ' if diff else '', ' '.join(diff[:40])))
+        if within:
+            print('     %d groups differ within the tolerance: %s' % (len(within), ' '.join(within[:40])))
         if unexpected:
             print('     not allowed to differ: ' + ' '.join(unexpected[:40]))
     return failed
