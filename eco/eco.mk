@@ -255,3 +255,11 @@ eco-cones-bad-input: $(ECO_LAYOUT)/final.def $(ECO_BUILD)/synth/synth.v
 		'u_hold.u_crc.s1_contribution[1]$$_DFF_P_' $(ECO_LAYOUT)/work/swapped_reference.v
 	status=0; python3 scripts/cone_sim.py $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/work/swapped_reference.v \
 		--registers '$(ECO_CONES)' --work $(ECO_LAYOUT)/cones_bad --words 64 || status=$$?; [ $$status -eq 1 ]
+
+# PICTURE
+# make eco-picture REVISION=a [PICTURE_RUN=NN]: the die with the change's spare gates in
+# red and its rerouted wires, drawn into doc/images for the run record and the README.
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/final.def
+	python3 flow/eco_image.py $< $(ECO_LAYOUT)/touched.txt doc/images/eco_$(ECO_CHANGE)_$(REVISION).png \
+		--title "Revision $(subst a,A,$(subst b,B,$(REVISION))): change $(ECO_CHANGE)$(if $(PICTURE_RUN), in run $(PICTURE_RUN)), spare gates taken in red, wires by layer"
