@@ -8,7 +8,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_image  # noqa: E402
 import readers  # noqa: E402
 import klayout.db as db  # noqa: E402
-import klayout.lay as lay  # noqa: E402
 
 # LAYERS
 # Wires of the rerouted nets by metal, lower layers lighter.
@@ -74,7 +73,7 @@ def main():
 
     def layer(name, colour):
         index = layout.layer(db.LayerInfo(len(style), 0, name))
-        style[len(style)] = colour
+        style[len(style)] = (colour, colour)
         return top.shapes(index)
     style = {}
     outline = layer("die", 0xf4f4f4)
@@ -104,21 +103,8 @@ def main():
     if arguments.title:
         captions.insert(db.DText(arguments.title, db.DTrans(db.DVector(die[0], die[3] + 14 / scale))))
 
-    view = lay.LayoutView()
-    view.show_layout(layout, False)
-    view.max_hier()
-    properties = view.begin_layers()
-    while not properties.at_end():
-        current = properties.current()
-        current.fill_color = current.frame_color = style[current.source_layer]
-        current.dither_pattern = 0
-        view.set_layer_properties(properties, current)
-        properties.next()
-    for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"),
-                       ("grid-show-ruler", "false"), ("text-color", "#202020")):
-        view.set_config(key, value)
-    view.zoom_box(db.DBox(die[0] - 4, die[1] - 4, die[2] + 4, die[3] + 30 / scale))
-    view.save_image(arguments.png, width, height)
+    layout_image.save(layout, style, db.DBox(die[0] - 4, die[1] - 4, die[2] + 4, die[3] + 30 / scale),
+                      arguments.png, width, height)
     print(f"eco_image: {len(taken)} taken spare cells, {len(wires)} wire segments of {len(names)} nets")
 
 

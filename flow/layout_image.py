@@ -266,6 +266,12 @@ def draw(die, components, pins, straps, unit, sizes, png, title):
         text(captions, label, corner + db.DVector(20 / scale, 0), db.HAlign.HAlignLeft)
 
     # PICTURE
+    save(layout, style, db.DBox(pixels(-margin, legend + margin), pixels(width - margin, margin - height + legend)),
+         png, width, height)
+
+
+def save(layout, style, box, png, width, height):
+    """The layout's layers in their (fill, frame) colours, the box drawn into a PNG."""
     view = lay.LayoutView()
     view.show_layout(layout, False)
     view.max_hier()
@@ -279,7 +285,7 @@ def draw(die, components, pins, straps, unit, sizes, png, title):
     for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"),
                        ("grid-show-ruler", "false"), ("text-font", "0"), ("text-color", "#202020")):
         view.set_config(key, value)
-    view.zoom_box(db.DBox(pixels(-margin, legend + margin), pixels(width - margin, margin - height + legend)))
+    view.zoom_box(box)
     view.save_image(png, width, height)
 
 
