@@ -146,7 +146,7 @@ $(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/layout.sum
 	ECO_MIN_LAYER=$(ECO_MIN_LAYER) ECO_MAX_LAYER=$(ECO_MAX_LAYER) \
 		$(call run_layout_script,flow/eco_route.tcl,$(ECO_LAYOUT)/route.log)
 	@if [ -s $(ECO_LAYOUT)/work/route_drc.rpt ]; then cat $(ECO_LAYOUT)/work/route_drc.rpt | head -20; echo "eco-layout: the router left violations"; exit 1; fi
-	python3 scripts/eco_splice.py $(FLOW_BUILD)/final.def $(ECO_LAYOUT)/work/routed.def $(ECO_LAYOUT)/touched.txt \
+	set -o pipefail; python3 scripts/eco_splice.py $(FLOW_BUILD)/final.def $(ECO_LAYOUT)/work/routed.def $(ECO_LAYOUT)/touched.txt \
 		$(ECO_LAYOUT)/work/spliced.def | tee $(ECO_LAYOUT)/splice.log
 	ECO_EDIT_ODB=$(ECO_LAYOUT)/work/edit.odb ECO_FINAL_DEF=$(ECO_LAYOUT)/work/spliced.def ECO_TOUCHED=$(ECO_LAYOUT)/touched.txt \
 	ECO_FINAL_ODB=$(ECO_LAYOUT)/final.odb ECO_FINAL_V=$(ECO_LAYOUT)/final.v \
@@ -216,7 +216,7 @@ eco-handoff: $(ECO_LAYOUT)/final.def
 	cp $(ECO_LAYOUT)/final.gds $(ECO_HANDOFF)/$(HANDOFF_NAME).gds
 	READBACK_STA=$(HANDOFF_STA) python3 scripts/handoff_readback.py $(ECO_HANDOFF) $(HANDOFF_NAME) \
 		$(ECO_LAYOUT)/final.def --work $(ECO_HANDOFF_WORK)/readback
-	python3 scripts/view_compare.py $(HANDOFF_DIR) $(HANDOFF_NAME) $(ECO_HANDOFF) $(HANDOFF_NAME) \
+	set -o pipefail; python3 scripts/view_compare.py $(HANDOFF_DIR) $(HANDOFF_NAME) $(ECO_HANDOFF) $(HANDOFF_NAME) \
 		$(if $(ECO_VIEWS_MAY_DIFFER),--may-differ $(ECO_VIEWS_MAY_DIFFER)) | tee $(ECO_LAYOUT)/views.txt
 
 # The comparison seen to refuse revision A's base views against B's.
