@@ -395,7 +395,8 @@ belong to the late change and are covered by its runs.
      - moderate
      - The late change routes only its own nets, with every other net held as
        special wiring, and its ``[frozen]`` check keeps the clock tree.
-     - the late change's sign-off (not part of 1.2)
+     - run 20: ``frozen`` finds no change to base layers, clock tree, pins or
+       outline on either revision, and 17 nets rerouted, the change's own
    * - E5
      - With forwarded traffic at 11 beats in 12 and an INIT in every 12 cycles, a
        BACKLOG_THRESHOLD above 400 lets the backlog reach 496 and ingress is held
@@ -405,14 +406,16 @@ belong to the late change and are covered by its runs.
        act as 400. The hazard is listed in the README's known gaps.
      - bench case ``mixedflood`` (threshold 1023), a listed miss of ``make
        bench-misses``: 922 beats per 1,000 cycles; ``mixedflood400`` passes at
-       1,000
+       1,000. On the patched copy the mixed flood at 1023, 401, 400 and the reset
+       value passes (``make eco-bench``, run 20's bench)
    * - E6
      - Rewiring spares changes no cell, so the flow's ECO round routes nothing and
        the old wires short the new nets.
      - moderate
      - The late change records every net on which it connects or disconnects a pin
        and routes exactly those.
-     - the late change's sign-off (not part of 1.2)
+     - run 20: 17 nets listed, destroyed and routed on each revision, the spare
+       groups' tie nets among them, and ``nets_rerouted`` 17
    * - E7
      - A base re-placed for spares can move its slack past the record's 2% of the
        period, so a first ``--release`` run fails ``record``.
@@ -460,3 +463,55 @@ belong to the late change and are covered by its runs.
      - minor
      - Each release is named by its commit in the README's release table.
      - the README
+
+Rows G1 to G5 were found while the late change was made and signed off (run 20), by
+its own trials and checks rather than by a review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - With the whole change in the spare group beside the backlog's subtractor,
+       that group's AO22x1 drove the admission term's 80 um wire south, and the path
+       from the read pointer to the admission's clock gate missed setup at SS (-45.6
+       ps in sign-off on A).
+     - serious
+     - The AND moves to a second group beside the term's loads (NAND2 and INVx3),
+       the term keeps its own driver over the long way, and the near group's BUFx4
+       drives the bound south.
+     - run 20's slack: the change's paths are not the worst on either revision
+   * - G2
+     - Taking bit 6 of the backlog inverted from the full adder's sum output loaded
+       that weak output with another wire, about 70 ps more on the path.
+     - moderate
+     - Bit 6 is taken from its inverter, and the group's INVx1 makes the complement.
+     - run 20's slack
+   * - G3
+     - Synthesized freely, the patched RTL's netlist draws the cells of the CRC fold
+       anew, and the equivalence check leaves the 32 registers of
+       ``u_hold.u_crc.s1_contribution`` undecided against the changed layout.
+     - moderate
+     - The reference is built like 1.2's synthesis (187 of 190 operators follow it),
+       which leaves the same 32 undecided. The item stands in ``signoff/pending`` as
+       a fault of the command, with random simulation of the 32 cones standing in.
+     - run 20, ``make eco-cones`` (seen to fail on two D inputs swapped)
+   * - G4
+     - The changed layout is read back from DEF, which carries no locked placement,
+       dont_touch or spare count, so the spare count stopped on the final database.
+     - minor
+     - The final step takes them over from the edited database.
+     - the spare count after the change (770 of 770 in A, 756 of 756 in B)
+   * - G5
+     - The changed layout's hand-off views differ from 1.2's in the numbers of every
+       pin, by extraction noise of up to 1.12 ps, and in the abstract's obstructions
+       around the new wires.
+     - minor
+     - The comparison allows 0.5 ps or fF, or 1%, and obstructions that follow the
+       wiring; pins, arcs and their sense must match.
+     - ``make eco-views`` (seen to fail on A's views against B's)

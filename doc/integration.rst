@@ -200,6 +200,26 @@ in the hand-off netlists, with the spare flops in the chain tables above, so the
 chip's netlist and test patterns must keep them. The specification's Spare cells
 section gives the grid and how a change takes a spare.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one late change made in the metal layers: a
+BACKLOG_THRESHOLD above 400 acts as 400 (interface, BACKLOG_THRESHOLD). The chip sees
+no other change:
+
+- The outline, every pin's shape and place, the cells and their places, fill and taps
+  included, and the clock tree are 1.2's on both revisions.
+- The abstract LEF's pins and the Liberty views at SS, TT and FF match 1.2's, within
+  0.5 ps or 1% of extraction noise. The LEF's obstructions change only around the new
+  wires.
+- Eight spare gates of two groups now carry logic on each revision (A ``spare_g40``
+  and ``spare_g15``, B ``spare_g50`` and ``spare_g15``), and 17 nets are wired anew.
+  The netlist keeps every cell name, so the chains and test patterns stand. No spare
+  flop was taken.
+- Software that keeps BACKLOG_THRESHOLD at 400 or below sees no change. A value above
+  400 still reads back as written, but INITs are admitted as at 400, so more of them
+  are dropped as ``init_busy`` under a flood and ingress stays at one beat per cycle.
+
 Power
 -----
 
@@ -292,9 +312,10 @@ Software rules
 - Keep TICK_SHIFT at 15 or more (16 after reset), so that a sweep pass ends within
   one tick and records are freed within the windows that the interface document
   gives.
-- Keep BACKLOG_THRESHOLD at 400 or below (384 after reset). Above 400 a flood of
-  INITs mixed with forwarded traffic can fill the egress buffer to the point where
-  ingress is held back, below one beat per cycle (release 1.2's known gap).
+- On releases up to 1.2, keep BACKLOG_THRESHOLD at 400 or below (384 after reset).
+  Above 400 a flood of INITs mixed with forwarded traffic can fill the egress buffer to
+  the point where ingress is held back, below one beat per cycle. From release 1.3 on
+  a higher value acts as 400.
 
 Differences between A and B
 ---------------------------

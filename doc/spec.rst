@@ -224,7 +224,7 @@ mutant checks there.
 In the layout the change is made in the metal layers from spare cells, on 1.2's routed
 database (``make eco-layout``, ``eco/threshold/layout.tcl``). In 1.2's netlist the
 backlog's bits and the term backlog < BACKLOG_THRESHOLD are single nets, so the change
-takes seven spare gates and no cell is added or moved:
+takes eight spare gates and no cell is added or moved:
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +243,7 @@ takes seven spare gates and no cell is added or moved:
 The AND stands in a second group because the term's loads lie about 70 um south of the
 subtractor. The term keeps its own driver over that distance, and the group's BUFx4
 drives the bound. With the whole change in one group beside the subtractor, its AO22x1
-drove the long wire and the path to the admission's clock gate missed setup by 59 ps
+drove the long wire and the path to the admission's clock gate missed setup by 46 ps
 at SS. Bit 6 is taken from its inverter rather than from the full adder's sum output,
 which is weak. The change connects or disconnects pins on 17 nets (7 of 1.2's, both
 groups' tie nets and 8 new ones), and only these are routed again.

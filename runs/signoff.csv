@@ -16,6 +16,23 @@ kuskokwim_scp_a,setup_slack_ns,0.049398
 kuskokwim_scp_a,synth_cells,85765
 kuskokwim_scp_a,timed_endpoints,94282
 kuskokwim_scp_a,wire_length_um,945811
+kuskokwim_scp_a-threshold,bench_beats_per_kcycle,1000
+kuskokwim_scp_a-threshold,bench_cycles,48654
+kuskokwim_scp_a-threshold,bench_cycles_per_initack,12
+kuskokwim_scp_a-threshold,bench_latency_cycles,12
+kuskokwim_scp_a-threshold,cell_area_um2,17356
+kuskokwim_scp_a-threshold,core_area_um2,42914.9
+kuskokwim_scp_a-threshold,die_area_um2,44761.8
+kuskokwim_scp_a-threshold,excepted_endpoints,1998
+kuskokwim_scp_a-threshold,exceptions,16
+kuskokwim_scp_a-threshold,hold_slack_ns,0.015068
+kuskokwim_scp_a-threshold,max_delays_ns,1
+kuskokwim_scp_a-threshold,period_ns,1
+kuskokwim_scp_a-threshold,power_mw,135.438
+kuskokwim_scp_a-threshold,setup_slack_ns,0.049398
+kuskokwim_scp_a-threshold,synth_cells,85244
+kuskokwim_scp_a-threshold,timed_endpoints,94282
+kuskokwim_scp_a-threshold,wire_length_um,945977
 kuskokwim_scp_b,bench_beats_per_kcycle,1000
 kuskokwim_scp_b,bench_cycles,48654
 kuskokwim_scp_b,bench_cycles_per_initack,12
@@ -33,3 +50,20 @@ kuskokwim_scp_b,setup_slack_ns,0.062163
 kuskokwim_scp_b,synth_cells,85765
 kuskokwim_scp_b,timed_endpoints,94278
 kuskokwim_scp_b,wire_length_um,932966
+kuskokwim_scp_b-threshold,bench_beats_per_kcycle,1000
+kuskokwim_scp_b-threshold,bench_cycles,48654
+kuskokwim_scp_b-threshold,bench_cycles_per_initack,12
+kuskokwim_scp_b-threshold,bench_latency_cycles,12
+kuskokwim_scp_b-threshold,cell_area_um2,17399.5
+kuskokwim_scp_b-threshold,core_area_um2,40714.1
+kuskokwim_scp_b-threshold,die_area_um2,42523.7
+kuskokwim_scp_b-threshold,excepted_endpoints,1998
+kuskokwim_scp_b-threshold,exceptions,16
+kuskokwim_scp_b-threshold,hold_slack_ns,0.015622
+kuskokwim_scp_b-threshold,max_delays_ns,1
+kuskokwim_scp_b-threshold,period_ns,1
+kuskokwim_scp_b-threshold,power_mw,135.615
+kuskokwim_scp_b-threshold,setup_slack_ns,0.062163
+kuskokwim_scp_b-threshold,synth_cells,85244
+kuskokwim_scp_b-threshold,timed_endpoints,94278
+kuskokwim_scp_b-threshold,wire_length_um,933108
