@@ -146,7 +146,7 @@ $(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/layout.sum
 	ECO_MIN_LAYER=$(ECO_MIN_LAYER) ECO_MAX_LAYER=$(ECO_MAX_LAYER) \
 		$(call run_layout_script,flow/eco_route.tcl,$(ECO_LAYOUT)/route.log)
 	@if [ -s $(ECO_LAYOUT)/work/route_drc.rpt ]; then cat $(ECO_LAYOUT)/work/route_drc.rpt | head -20; echo "eco-layout: the router left violations"; exit 1; fi
-	python3 scripts/eco_splice.py $(FLOW_BUILD)/final.def $(ECO_LAYOUT)/work/routed.def $(ECO_LAYOUT)/touched.txt \
+	set -o pipefail; python3 scripts/eco_splice.py $(FLOW_BUILD)/final.def $(ECO_LAYOUT)/work/routed.def $(ECO_LAYOUT)/touched.txt \
 		$(ECO_LAYOUT)/work/spliced.def | tee $(ECO_LAYOUT)/splice.log
 	ECO_EDIT_ODB=$(ECO_LAYOUT)/work/edit.odb ECO_FINAL_DEF=$(ECO_LAYOUT)/work/spliced.def ECO_TOUCHED=$(ECO_LAYOUT)/touched.txt \
 	ECO_FINAL_ODB=$(ECO_LAYOUT)/final.odb ECO_FINAL_V=$(ECO_LAYOUT)/final.v \
@@ -201,10 +201,11 @@ eco-checks:
 # make eco-handoff REVISION=a|b: the views of the changed layout, made and read back as
 # the base's are, then their LEF and Liberty compared with the base's (build/REVISION/
 # handoff, made by make handoff). The change adds no port and touches no path from or to
-# a port, so no pin group of either may differ.
+# a port, so no pin group may differ beyond the extraction's noise. The abstract's
+# obstructions follow the wiring, so the change's own wires reshape them locally.
 ECO_HANDOFF = $(ECO_LAYOUT)/handoff
 ECO_HANDOFF_WORK = $(ECO_LAYOUT)/handoff_work
-ECO_VIEWS_MAY_DIFFER ?=
+ECO_VIEWS_MAY_DIFFER ?= OBS
 .PHONY: eco-handoff
 eco-handoff: $(ECO_LAYOUT)/final.def
 	$(MAKE) --no-print-directory handoff REVISION=$(REVISION)
@@ -215,7 +216,7 @@ eco-handoff: $(ECO_LAYOUT)/final.def
 	cp $(ECO_LAYOUT)/final.gds $(ECO_HANDOFF)/$(HANDOFF_NAME).gds
 	READBACK_STA=$(HANDOFF_STA) python3 scripts/handoff_readback.py $(ECO_HANDOFF) $(HANDOFF_NAME) \
 		$(ECO_LAYOUT)/final.def --work $(ECO_HANDOFF_WORK)/readback
-	python3 scripts/view_compare.py $(HANDOFF_DIR) $(HANDOFF_NAME) $(ECO_HANDOFF) $(HANDOFF_NAME) \
+	set -o pipefail; python3 scripts/view_compare.py $(HANDOFF_DIR) $(HANDOFF_NAME) $(ECO_HANDOFF) $(HANDOFF_NAME) \
 		$(if $(ECO_VIEWS_MAY_DIFFER),--may-differ $(ECO_VIEWS_MAY_DIFFER)) | tee $(ECO_LAYOUT)/views.txt
 
 # The comparison seen to refuse revision A's base views against B's.
@@ -254,3 +255,11 @@ eco-cones-bad-input: $(ECO_LAYOUT)/final.def $(ECO_BUILD)/synth/synth.v
 		'u_hold.u_crc.s1_contribution[1]$$_DFF_P_' $(ECO_LAYOUT)/work/swapped_reference.v
 	status=0; python3 scripts/cone_sim.py $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/work/swapped_reference.v \
 		--registers '$(ECO_CONES)' --work $(ECO_LAYOUT)/cones_bad --words 64 || status=$$?; [ $$status -eq 1 ]
+
+# PICTURE
+# make eco-picture REVISION=a [PICTURE_RUN=NN]: the die with the change's spare gates in
+# red and its rerouted wires, drawn into doc/images for the run record and the README.
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/final.def
+	python3 flow/eco_image.py $< $(ECO_LAYOUT)/touched.txt doc/images/eco_$(ECO_CHANGE)_$(REVISION).png \
+		--title "Revision $(subst a,A,$(subst b,B,$(REVISION))): change $(ECO_CHANGE)$(if $(PICTURE_RUN), in run $(PICTURE_RUN)), spare gates taken in red, wires by layer"
