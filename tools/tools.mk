@@ -40,21 +40,35 @@ spare_count = SPARE_ODB=$1 $(LAYOUT_TOOL) -exit flow/spare_count.tcl > $(basenam
 	&& grep '^spare count:' $(basename $1).spares.log || { tail -20 $(basename $1).spares.log; exit 1; }
 
 # EQUIVALENCE
-# $(call run_equivalence,JOB,NETLIST,WORK): the RTL's reference against a netlist, with
-# scan_en held at 0 and the scan outputs off both. The checker refuses links and inputs
-# in its working folder, so it runs in the real folder with its inputs one level below.
+# $(call run_equivalence,JOB,NETLIST,WORK[,SOURCES,HINTS]): the RTL's reference against a
+# netlist, with scan_en held at 0 and the scan outputs off both. SOURCES and HINTS default
+# to the frozen RTL and its synthesis's stages. The checker refuses links and inputs in
+# its working folder, so it runs in the real folder with its inputs one level below.
 EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 EQUIV_LIST = $(subst ' ','$(comma) ',$(patsubst %,'%',$(strip $(EQUIV_LIBS))))
 comma := ,
 run_equivalence = rm -rf $3 && mkdir -p $3/in && \
 	$(SYNTH_TOOL) ref --top kuskokwim_scp $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-		-o $3/in/ref.v --findings $3/in/ref.findings $(FLOW_SOURCES) > $3/ref.log 2>&1 && \
+		-o $3/in/ref.v --findings $3/in/ref.findings $(or $4,$(FLOW_SOURCES)) > $3/ref.log 2>&1 && \
 	python3 tools/eqcheck/without_ports.py scan_out < $2 > $3/in/net.v && \
-	cp -rl $(FLOW_BUILD)/synth/hints $3/in/hints && \
+	cp -rl $(or $5,$(FLOW_BUILD)/synth/hints) $3/in/hints && \
 	{ cat tools/eqcheck/$1.yaml; echo "liberty_files: [$(EQUIV_LIST)]"; } > $3/job.yaml && \
 	(cd $$(realpath $3) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1); \
 	status=$$?; tail -5 $3/eqcheck.log; exit $$status
+
+# $(call run_netlist_equivalence,GOLDEN,CANDIDATE,WORK): two netlists of the design
+# compared register by register (every register paired by name, from the first clock),
+# with scan_en held at 0 and the scan outputs off both. In the candidate's copy the scan
+# data inputs are tied low: with scan_en at 0 no flop takes them, and the spare flops,
+# which only the scan chains reach, are then left without a reader.
+run_netlist_equivalence = rm -rf $3 && mkdir -p $3/in && \
+	python3 tools/eqcheck/without_ports.py scan_out < $1 > $3/in/golden.v && \
+	python3 tools/eqcheck/without_ports.py scan_out < $2 > $3/in/candidate.v && \
+	python3 tools/eqcheck/tie_scan_inputs.py < $3/in/candidate.v > $3/in/net.v && rm $3/in/candidate.v && \
+	{ cat tools/eqcheck/netlist.yaml; echo "liberty_files: [$(EQUIV_LIST)]"; } > $3/job.yaml && \
+	(cd $$(realpath $3) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1); \
+	status=$$?; grep -e 'Verdict' -e 'suspect' $3/eqcheck.log | cut -c1-300 | head -4; exit $$status
 
 # HAND-OFF
 # $(call run_handoff,ODB,DIR,WORK,NAME,CORNER,MODE): one session of flow/handoff.tcl,
