@@ -59,7 +59,8 @@ ci-model:
 # CONTINUOUS INTEGRATION
 # Three parts run side by side: the function checks, revision A and revision B. Each
 # revision is placed, and its placed DEF gets the early sign-off and the floorplan check.
-# A's placed netlist is also proved equal to the RTL. Two at a time, B's part waited for
+# A's placed netlist is also proved equal to the RTL, and the late change's reference
+# netlist equal to the patched RTL. Two at a time, B's part waited for
 # the function checks and CI took 18 to 22 minutes; one after another, well past 20.
 # Each part is a make of its own on one job, because the layout flow's stages must not
 # run in parallel. The three together take 16 threads (8 for the sign-off command's
@@ -80,7 +81,7 @@ ci-eco:
 	$(MAKE) -j 1 eco-configs-check eco-bench eco-function
 
 ci-a:
-	$(MAKE) -j 1 ci-flow ci-equivalence ci-early ci-floorplan
+	$(MAKE) -j 1 ci-flow ci-equivalence ci-early ci-floorplan eco-equiv-reference
 
 ci-b:
 	$(MAKE) -j 1 ci-flow-b ci-early-b ci-floorplan-b

@@ -499,8 +499,13 @@ its own trials and checks rather than by a review of the plan.
      - moderate
      - The reference is built like 1.2's synthesis (187 of 190 operators follow it),
        which leaves the same 32 undecided. The item stands in ``signoff/pending`` as
-       a fault of the command, with random simulation of the 32 cones standing in.
-     - run 20, ``make eco-cones`` (seen to fail on two D inputs swapped)
+       a fault of the command. Standing in: the project's equivalence checker proves
+       the patched RTL equal to the reference netlist, and the reference equal to
+       each changed layout's netlist register by register (scan_en at 0); random
+       simulation of the 32 cones stays as a quick guard.
+     - run 21, ``make eco-equiv-reference`` and ``make eco-equiv`` (seen to fail on
+       two outputs swapped and on the change miswired); run 20, ``make eco-cones``
+       (seen to fail on two D inputs swapped)
    * - G4
      - The changed layout is read back from DEF, which carries no locked placement,
        dont_touch or spare count, so the spare count stopped on the final database.

@@ -72,7 +72,7 @@ ECO_BASE_SYNTH = $(ECO_BUILD)/base_synth
 .PHONY: eco-synth
 eco-synth: $(ECO_BUILD)/synth/synth.v
 
-$(ECO_BUILD)/synth/synth.v: ECO_TREE_SOURCES = $(addprefix $(ECO_TREE)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_TREE)/design.json))
+ECO_TREE_SOURCES = $(addprefix $(ECO_TREE)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_TREE)/design.json))
 $(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/tree.done constraints/func.sdc tools/synth.tcl tools/synth_reference.tcl
 	$(MAKE) --no-print-directory synth REVISION=a
 	rm -rf $(ECO_BASE_SYNTH) $(@D)
@@ -183,14 +183,17 @@ eco-nets-bad-input: $(ECO_LAYOUT)/final.def
 	grep -q 'FAIL eco_thr_below400 does not carry below400' $(ECO_LAYOUT)/work/bad_nets.log
 
 # OWN CHECKS ON THE CHANGED LAYOUTS
-# The new nets' function and the CRC fold cones, each with its bad input; scan flush of the changed netlist (on the base's chain list: the change takes no spare
-# flop), starting and final utilization, threshold mix, clock gating, and the pins of
-# both changed layouts against each other.
+# The patched RTL proved equal to the reference netlist; on each revision the new nets'
+# function, the reference proved equal to the changed layout's netlist, and the CRC fold
+# cones, each with its bad input; scan flush of the changed netlist (on the base's chain
+# list: the change takes no spare flop), starting and final utilization, threshold mix,
+# clock gating, and the pins of both changed layouts against each other.
 .PHONY: eco-checks
-eco-checks:
+eco-checks: eco-equiv-reference eco-equiv-reference-bad-input
 	for revision in a b; do \
 		layout=$(ECO_BUILD)/$$revision; \
-		$(MAKE) --no-print-directory eco-nets eco-nets-bad-input eco-cones eco-cones-bad-input REVISION=$$revision || exit 1; \
+		$(MAKE) --no-print-directory eco-nets eco-nets-bad-input eco-equiv eco-equiv-bad-input \
+			eco-cones eco-cones-bad-input REVISION=$$revision || exit 1; \
 		$(MAKE) --no-print-directory check-scan check-util check-slvt check-gating REVISION=$$revision \
 			SCAN_NETLIST=$$layout/final.v UTIL_FINAL_DEF=$$layout/final.def SLVT_DESIGN=$$layout/final.def \
 			GATING_NETLIST=$$layout/final.v CHECK_WORK=build/checks/$(ECO_CHANGE)_$$revision || exit 1; \
@@ -237,6 +240,46 @@ eco-configs:
 
 eco-configs-check:
 	for revision in a b; do python3 scripts/eco_config.py $$revision $(ECO_CHANGE) $(ECO_NETS) --check || exit 1; done
+
+# EQUIVALENCE OF THE CHANGE, PROVED BY THE PROJECT'S CHECKER
+# The sign-off equivalence check leaves the 32 registers of u_hold.u_crc.s1_contribution
+# undecided between the reference netlist and the changed layout (a pending row). The
+# equivalence checker of tools/ proves the change in two steps, in functional mode
+# (scan_en held at 0), each seen to fail on a bad input:
+# - eco-equiv-reference: the patched RTL against the reference netlist, guided by the
+#   reference synthesis's stages, as the frozen flow proves its own netlists. Bad input:
+#   the reference with the drivers of m_axis_tdata[0] and [1] swapped, which the
+#   checker leaves undecided (exit 2, no relation between the registers found, after
+#   about 8 minutes): it must not pass. Release 1.2's netlist, which lacks the change,
+#   was tried first; its search had not ended after 14 minutes.
+# - eco-equiv REVISION=a|b: the reference netlist against the changed layout's netlist,
+#   every register paired by name. Bad input: the changed netlist with one input of the
+#   change's OAI22 moved from backlog bit 9 to bit 8, which must end as a difference
+#   (exit 1).
+# Together they prove the changed layout equal to the patched RTL in functional mode.
+# Only a pass (exit 0) passes.
+ECO_EQUIV = $(ECO_BUILD)/equiv
+.PHONY: eco-equiv eco-equiv-bad-input eco-equiv-reference eco-equiv-reference-bad-input
+eco-equiv-reference: $(ECO_BUILD)/synth/synth.v
+	$(call run_equivalence,synth,$<,$(ECO_EQUIV)/reference,$(ECO_TREE_SOURCES),$(ECO_BUILD)/synth/hints)
+
+eco-equiv-reference-bad-input: $(ECO_BUILD)/synth/synth.v
+	mkdir -p $(ECO_EQUIV)
+	sed -e 's/\.Y(m_axis_tdata\[0\])/.Y(SWAP_A)/' -e 's/\.Y(m_axis_tdata\[1\])/.Y(m_axis_tdata[0])/' \
+		-e 's/\.Y(SWAP_A)/.Y(m_axis_tdata[1])/' $< > $(ECO_EQUIV)/swapped_reference.v
+	[ $$(diff $< $(ECO_EQUIV)/swapped_reference.v | grep -c '^>') -eq 2 ]
+	status=0; ( $(call run_equivalence,synth,$(ECO_EQUIV)/swapped_reference.v,$(ECO_EQUIV)/reference_bad,$(ECO_TREE_SOURCES),$(ECO_BUILD)/synth/hints) ) \
+		|| status=$$?; [ $$status -ne 0 ] || { echo "the reference with two outputs swapped passed"; exit 1; }
+
+eco-equiv: $(ECO_LAYOUT)/final.def $(ECO_BUILD)/synth/synth.v
+	$(call run_netlist_equivalence,$(ECO_BUILD)/synth/synth.v,$(ECO_LAYOUT)/final.v,$(ECO_EQUIV)/$(REVISION))
+
+eco-equiv-bad-input: $(ECO_LAYOUT)/final.def $(ECO_BUILD)/synth/synth.v
+	mkdir -p $(ECO_EQUIV)
+	sed '/ spare_g[0-9]*_oai22 /,/;/ s/\.A1(_080045_)/.A1(_076515_)/' $(ECO_LAYOUT)/final.v > $(ECO_EQUIV)/bad_$(REVISION).v
+	! cmp -s $(ECO_LAYOUT)/final.v $(ECO_EQUIV)/bad_$(REVISION).v
+	status=0; ( $(call run_netlist_equivalence,$(ECO_BUILD)/synth/synth.v,$(ECO_EQUIV)/bad_$(REVISION).v,$(ECO_EQUIV)/$(REVISION)_bad) ) \
+		|| status=$$?; [ $$status -eq 1 ] || { echo "the miswired change was not found to differ (exit $$status)"; exit 1; }
 
 # CRC FOLD CONES
 # The sign-off equivalence check leaves the 32 registers of u_hold.u_crc.s1_contribution
