@@ -62,10 +62,11 @@ run_equivalence = rm -rf $3 && mkdir -p $3/in && \
 # with scan_en held at 0 and the scan outputs off both. In the candidate's copy the scan
 # data inputs are tied low: with scan_en at 0 no flop takes them, and the spare flops,
 # which only the scan chains reach, are then left without a reader.
+SCAN_INPUT_TIE = python3 tools/eqcheck/tie_scan_inputs.py
 run_netlist_equivalence = rm -rf $3 && mkdir -p $3/in && \
 	python3 tools/eqcheck/without_ports.py scan_out < $1 > $3/in/golden.v && \
 	python3 tools/eqcheck/without_ports.py scan_out < $2 > $3/in/candidate.v && \
-	python3 tools/eqcheck/tie_scan_inputs.py < $3/in/candidate.v > $3/in/net.v && rm $3/in/candidate.v && \
+	$(SCAN_INPUT_TIE) < $3/in/candidate.v > $3/in/net.v && rm $3/in/candidate.v && \
 	{ cat tools/eqcheck/netlist.yaml; echo "liberty_files: [$(EQUIV_LIST)]"; } > $3/job.yaml && \
 	(cd $$(realpath $3) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1); \
 	status=$$?; grep -e 'Verdict' -e 'suspect' $3/eqcheck.log | cut -c1-300 | head -4; exit $$status
