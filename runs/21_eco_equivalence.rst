@@ -1,5 +1,5 @@
 Run 21: the threshold change proved by the project's equivalence checker
-=======================================================================
+========================================================================
 
 Run 20 signed off the threshold change on both revisions with SIGNOFF OPEN: the
 sign-off command's equivalence check left the 32 registers of

@@ -48,6 +48,8 @@ run   what                        reached      WNS     TNS    hold   overflow  D
 20    threshold change on A       GDS, OPEN    +49.4   0      +15.1  -         0      17,356
 20    threshold change on B       GDS, OPEN    +62.2   0      +15.6  -         0      17,399
 21    threshold change proved     equivalence  -       -      -      -         -      -
+22    threshold change on A       GDS, OPEN    +49.4   0      +15.1  -         0      17,356
+22    threshold change on B       GDS, OPEN    +62.2   0      +15.6  -         0      17,399
 ====  ==========================  ===========  ======  =====  =====  ========  =====  ======
 
 Run 14's rows marked v1.0 are commit 8741e88, tagged ``v1.0``; run 17's rows are commit
@@ -55,7 +57,8 @@ de27a50, tagged ``v1.1``; run 19's rows are commit b9d3132, release 1.2. Run 20'
 are the late change on 1.2's layouts (commit 900cafb), metal-only, with no global route
 of its own; OPEN is the verdict with one 'tool:' row pending. Run 21 (commit 0a542d3)
 rebuilt those layouts byte for byte and proved them equal to the patched RTL with the
-project's equivalence checker; the sign-off item stays open.
+project's equivalence checker; the sign-off item stays open. Run 22 (commit b20317a)
+ran ``make signoff`` whole again with those proofs among the own checks.
 
 \* estimates of the synthesis tool before layout, ideal clocks; in run 08, the whole
 sign-off of the first gated B (before the reset epoch, its RTL check failed on a layout
