@@ -24,7 +24,8 @@ Results
      not applicable: antenna, rebuilt, levels, faults
 
 - One check more passed than in run 20: ``record``, which compares the figures with run
-  20's rows of ``runs/signoff.csv`` and had nothing to compare with in run 20.
+  20's rows of ``runs/signoff.csv``; in run 20, which wrote those rows with ``--record``,
+  it was not applicable.
 - The bases' final DEFs have release 1.2's SHA-256, and both changed DEFs are byte for
   byte run 20's, so the pictures ``doc/images/eco_threshold_a.png`` and ``_b.png``
   stand.
