@@ -70,14 +70,16 @@
    "tb/kscp_bench_pkg.sv",
    "tb/kuskokwim_scp_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "tb"
+  ],
   "data": [
    "tests/cases"
   ],
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=initflood",
+   "+test=initflood +mixed_floods",
    "+test=handshake",
    "+test=losses",
    "+test=collide",

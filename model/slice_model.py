@@ -85,6 +85,10 @@ REGISTER_BITS = {
     REG_BACKLOG_THRESHOLD: 0x3FF,
 }
 
+# BACKLOG_THRESHOLD values above this act as it, and the register still reads back
+# what was written
+BACKLOG_BOUND = 400
+
 HOLD_WORDS = 256
 GENERATED_WORDS = 96
 HELD_WORDS = HOLD_WORDS - GENERATED_WORDS
@@ -397,6 +401,9 @@ class SliceModel:
 
     def _tick_shift(self):
         return min(max(self.registers[REG_TICK_SHIFT] & 0x1F, 4), 24)
+
+    def backlog_threshold(self):
+        return min(self.registers[REG_BACKLOG_THRESHOLD], BACKLOG_BOUND)
 
     # REGISTERS
     def write_register(self, address, value):
@@ -782,7 +789,7 @@ class SliceModel:
             return
         if self.lo - self.config_at[0] < 300:
             raise Race("INIT too close to a register write or reset for the snapshot to arrive")
-        threshold = self.registers[REG_BACKLOG_THRESHOLD]
+        threshold = self.backlog_threshold()
         if threshold == 0:
             self.count(INIT_BUSY)
             return

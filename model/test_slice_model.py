@@ -252,6 +252,35 @@ model.reset()
 fold = m.key_fold(m.key_from_words(unequal)) ^ m.epoch_word(1)
 check("first tag after rst_n, halves differ", first_tag(model), hex((fold & 0x7FFFF) << 11))
 
+# BACKLOG THRESHOLD ABOVE 400
+model = m.SliceModel()
+check("BACKLOG_THRESHOLD after reset", (model.read_register(m.REG_BACKLOG_THRESHOLD),
+                                        model.backlog_threshold()), ((384, m.MASK32), 384))
+for written, acting in ((1023, 400), (401, 400), (400, 400), (399, 399), (0, 0)):
+    model.write_register(m.REG_BACKLOG_THRESHOLD, written)
+    check("BACKLOG_THRESHOLD %d reads back and acts as %d" % (written, acting),
+          (model.read_register(m.REG_BACKLOG_THRESHOLD), model.backlog_threshold()),
+          ((written, m.MASK32), acting))
+write_signing_key(model, equal_halves)
+model.write_register(m.REG_BACKLOG_THRESHOLD, 1023)
+model.advance(800)
+model.ingress(init, user)
+check("INIT answered at BACKLOG_THRESHOLD 1023", [r.kind for r in model.take_outputs()], ["initack"])
+model.write_register(m.REG_BACKLOG_THRESHOLD, 0)
+model.advance(800)
+model.ingress(init, user)
+check("INIT refused at BACKLOG_THRESHOLD 0", (model.take_outputs(), model.counters[m.INIT_BUSY]),
+      ([], 1))
+
+# Under backpressure the model knows the backlog only up to half the threshold that acts.
+model = m.SliceModel(backpressure=True)
+write_signing_key(model, equal_halves)
+model.write_register(m.REG_BACKLOG_THRESHOLD, 1023)
+model.advance(800)
+model.forwarded_since_drain = 250
+check("race on an INIT after 250 forwarded beats at BACKLOG_THRESHOLD 1023",
+      raises_race(model, init, user), True)
+
 if failures:
     print("%d checks failed" % len(failures))
     sys.exit(1)

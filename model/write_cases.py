@@ -1275,18 +1275,21 @@ def case_resetboth():
 # MIXED FLOOD
 # The model answers INITs only 64 cycles or more apart, so this part keeps an INIT after
 # every sixth forwarded packet. The testbench drives the flood itself, one INIT in 12
-# cycles, and takes the ingress rate.
-def case_mixedflood():
-    case = Case("mixedflood", 1313)
+# cycles, and takes the ingress rate. Each threshold reads back as written, and one
+# above 400 acts as 400, which the model cannot tell apart at this backlog.
+def mixed_flood_case(name, seed, threshold, packets):
+    """threshold None leaves BACKLOG_THRESHOLD at its reset value."""
+    case = Case(name, seed)
     case.configure()
     pool = [new_assoc(case, 0x91 + n).open() for n in range(4)]
-    case.write(m.REG_BACKLOG_THRESHOLD, 1023)
+    if threshold is not None:
+        case.write(m.REG_BACKLOG_THRESHOLD, threshold)
     case.read(m.REG_BACKLOG_THRESHOLD)
     case.idle(400)
 
     # forwarded packets of 11 beats back to back
     client = new_assoc(case, 0xC8)
-    for n in range(72):
+    for n in range(packets):
         assoc = pool[n % len(pool)]
         if n % 2:
             assoc.server_data(320)
@@ -1298,6 +1301,22 @@ def case_mixedflood():
     case.drain()
     case.read_counters()
     return case
+
+
+def case_mixedflood():
+    return mixed_flood_case("mixedflood", 1313, 1023, 72)
+
+
+def case_mixedflood401():
+    return mixed_flood_case("mixedflood401", 1401, 401, 24)
+
+
+def case_mixedflood400():
+    return mixed_flood_case("mixedflood400", 1400, 400, 24)
+
+
+def case_mixedfloodreset():
+    return mixed_flood_case("mixedfloodreset", 1384, None, 24)
 
 
 def check_files(name):
@@ -1342,7 +1361,8 @@ def check_files(name):
 def main():
     builders = [case_workload, case_initflood, case_handshake, case_losses, case_collide,
                 case_attack, case_backpressure, case_regs, case_resets, case_sweep,
-                case_resetepoch, case_resetboth, case_mixedflood]
+                case_resetepoch, case_resetboth, case_mixedflood, case_mixedflood401,
+                case_mixedflood400, case_mixedfloodreset]
     names = sys.argv[1:]
     for build in builders:
         name = build.__name__[len("case_"):]

@@ -28,6 +28,8 @@ module kuskokwim_scp_tb;
   localparam int COUNT_INITACK_SENT    = 15;
 
   localparam logic [31:0] ID_VALUE = 32'h4B53_4350;
+  localparam int BACKLOG_RESET = 384;    // BACKLOG_THRESHOLD after cfg_rst_n
+  localparam int BACKLOG_BOUND = 400;    // BACKLOG_THRESHOLD values above it act as it
 
   localparam int STATUS_CLK_RESET  = 0;
   localparam int STATUS_COPIED     = 1;
@@ -402,6 +404,10 @@ module kuskokwim_scp_tb;
   // also counts the few beats inside the pipeline.
   function automatic int backlog_estimate();
     return int'(through_beats_in - through_beats_out);
+  endfunction
+
+  function automatic int effective_threshold(int written);
+    return written > BACKLOG_BOUND ? BACKLOG_BOUND : written;
   endfunction
 
   // Beats that the port still takes in the first cycles of rst_n are lost with the
@@ -928,7 +934,7 @@ module kuskokwim_scp_tb;
     shadow[REG_TICK_SHIFT] = 32'd16;
     shadow[REG_INITACK_ARWND] = 32'd65536;
     shadow[REG_INITACK_STREAMS] = 32'h000A_000A;
-    shadow[REG_BACKLOG_THRESHOLD] = 32'd384;
+    shadow[REG_BACKLOG_THRESHOLD] = BACKLOG_RESET;
     key_value[0] = '0;
     key_value[1] = '0;
     key_valid[0] = 0;
@@ -1846,7 +1852,8 @@ module kuskokwim_scp_tb;
     logic [9:0]  address [8];
     address = '{REG_CONTROL, REG_LIFETIME, REG_PENDING_TIMEOUT, REG_IDLE_TIMEOUT,
                 REG_TICK_SHIFT, REG_INITACK_ARWND, REG_INITACK_STREAMS, REG_BACKLOG_THRESHOLD};
-    values = '{32'd0, 32'd1000, 32'd100, 32'd100000, 32'd16, 32'd65536, 32'h000A_000A, 32'd384};
+    values = '{32'd0, 32'd1000, 32'd100, 32'd100000, 32'd16, 32'd65536, 32'h000A_000A,
+               BACKLOG_RESET};
     for (int i = 0; i < 8; i++)
       cfg_write(address[i], values[i]);
   endtask
@@ -1955,7 +1962,7 @@ module kuskokwim_scp_tb;
     handshakes = 0;
     refused = 0;
     packets = 0;
-    threshold = shadow[REG_BACKLOG_THRESHOLD];
+    threshold = effective_threshold(shadow[REG_BACKLOG_THRESHOLD]);
     backlog_most = 0;
     through_beats_in = 0;
     through_beats_out = 0;
@@ -2139,15 +2146,21 @@ module kuskokwim_scp_tb;
   // Forwarded packets of 11 beats, each followed by a one-beat INIT, back to back with
   // m_axis_tready high. Every INIT answered adds a two-beat INIT-ACK, so 13 beats must
   // leave in 12 cycles and the egress backlog grows by one beat in 12 until the
-  // threshold refuses INITs. Above a threshold of 400 it reaches the 496 beats at which
-  // ingress is held back, after about 6,000 cycles or later where the sign queue refuses
-  // INITs. The rate is taken from cycle 8,000.
+  // threshold refuses INITs. A threshold above 400 acts as 400, which keeps the backlog
+  // under the 496 beats at which ingress is held back. Where it does not, the backlog
+  // reaches 496 after about 6,000 cycles, or later where the sign queue refuses INITs,
+  // so the rate is taken from cycle 8,000.
   localparam int FLOOD_FILL    = 8000;   // cycles before the rate is taken
   localparam int FLOOD_WINDOW  = 3000;
   localparam int FLOOD_PAYLOAD = 320;    // DATA bytes, 348-byte packets of 11 beats
   localparam int FLOOD_POOL    = 4;
 
-  task automatic mixed_flood(int threshold);
+  int flood_answered [$];               // numbers of the INITs answered in the last flood
+  int bound_answered [$];               // the same for the last flood at BACKLOG_BOUND
+  bit bound_flooded;
+
+  // With write 0 the register is left as it is, and threshold is what it must read.
+  task automatic mixed_flood(int threshold, bit write);
     kscp_assoc pool [FLOOD_POOL];
     kscp_assoc client;
     kscp_packet sent;
@@ -2167,14 +2180,26 @@ module kuskokwim_scp_tb;
     int previous;
     int backlog_at;
     int backlog_most;
+    int effective;
+    int over;
+    int over_most;
     longint rate;
+
+    // Both resets fall on one phase of cfg_clk, so that every flood starts from the same
+    // state and floods at two thresholds can be compared INIT by INIT.
+    @(posedge cfg_clk);
+    @(negedge clk);
+    reset_both();
     configure(91, 0);
     for (int i = 0; i < FLOOD_POOL; i++) begin
       open_assoc(pool[i]);
       record_held[pool[i].tag[10:0]] = 1;
     end
     wait_expected(REPLY_TIMEOUT, "mixed flood set-up");
-    cfg_write(REG_BACKLOG_THRESHOLD, threshold);
+    if (write)
+      cfg_write(REG_BACKLOG_THRESHOLD, threshold);
+    expect_threshold(threshold, "before the mixed flood");
+    effective = effective_threshold(threshold);
     wait_snapshot();
     read_counter(COUNT_INIT_BUSY, busy_before);
     read_counter(COUNT_INITACK_SENT, sent_before);
@@ -2223,9 +2248,13 @@ module kuskokwim_scp_tb;
     wait_expected(REPLY_TIMEOUT, "forwarded traffic in the mixed flood");
     repeat (600) @(negedge clk);
 
-    // INIT-ACKs in order, none for an INIT taken at a backlog above the threshold
+    // INIT-ACKs in order, none for an INIT taken at a backlog at or above the
+    // threshold that acts
     answered = 0;
     previous = -1;
+    over = 0;
+    over_most = 0;
+    flood_answered.delete();
     while (captured[int'(user)].size() > 0) begin
       reply = captured[int'(user)].pop_front();
       number = int'(reply.get32(4) - 32'h7400_0000);
@@ -2236,15 +2265,22 @@ module kuskokwim_scp_tb;
         continue;
       end
       previous = number;
+      flood_answered.push_back(number);
       backlog_at = init_backlog[first_init + number];
-      if (backlog_at > threshold + BACKLOG_MARGIN)
-        fail($sformatf("mixed flood: INIT answered with a backlog of about %0d beats, threshold %0d",
-                       backlog_at, threshold));
+      if (backlog_at >= effective + BACKLOG_MARGIN) begin
+        over++;
+        if (backlog_at > over_most)
+          over_most = backlog_at;
+      end
     end
+    if (over > 0)
+      fail($sformatf("mixed flood at BACKLOG_THRESHOLD %0d: %0d INITs answered with a backlog of up to about %0d beats, threshold %0d acts",
+                     threshold, over, over_most, effective));
     capture_left[int'(user)] = 0;
     read_counter(COUNT_INIT_BUSY, busy_after);
     read_counter(COUNT_INITACK_SENT, sent_after);
     read_counter(COUNT_BANK_STEAL, steals_after);
+    expect_threshold(threshold, "after the mixed flood");
     $display("mixed flood: %0d INITs, %0d answered, %0d init_busy, %0d initack_sent", inits,
              answered, busy_after - busy_before, sent_after - sent_before);
     if (first_hold < 0)
@@ -2257,6 +2293,12 @@ module kuskokwim_scp_tb;
       fail("mixed flood: answers and init_busy do not add up to the INITs");
     if (sent_after - sent_before != answered)
       fail("mixed flood: initack_sent differs from the INIT-ACKs seen");
+    if (threshold == BACKLOG_BOUND) begin
+      bound_answered = flood_answered;
+      bound_flooded = 1;
+    end else if (threshold > BACKLOG_BOUND) begin
+      compare_with_bound(threshold);
+    end
 
     // ingress rate over the window
     if (offered_cycles == 0) begin
@@ -2272,6 +2314,51 @@ module kuskokwim_scp_tb;
     if (rate < 1000)
       fail($sformatf("mixed flood at BACKLOG_THRESHOLD %0d: ingress %0d beats per 1000 cycles, below line rate",
                      threshold, rate));
+  endtask
+
+  task automatic expect_threshold(int threshold, string what);
+    logic [31:0] value;
+    cfg_read(REG_BACKLOG_THRESHOLD, value);
+    if (value !== threshold)
+      fail($sformatf("BACKLOG_THRESHOLD reads %0d %s, %0d expected", value, what, threshold));
+  endtask
+
+  // A threshold above the bound must answer exactly the INITs that the bound answers
+  // in a flood from the same state after both resets.
+  function automatic void compare_with_bound(int threshold);
+    int first;
+    if (!bound_flooded) begin
+      fail($sformatf("mixed flood at BACKLOG_THRESHOLD %0d: no flood at %0d to compare with",
+                     threshold, BACKLOG_BOUND));
+      return;
+    end
+    first = -1;
+    for (int i = 0; first < 0 && (i < flood_answered.size() || i < bound_answered.size()); i++)
+      if (i >= flood_answered.size() || i >= bound_answered.size() ||
+          flood_answered[i] != bound_answered[i])
+        first = i;
+    if (first < 0) begin
+      $display("mixed flood at BACKLOG_THRESHOLD %0d: the same %0d INITs answered as at %0d",
+               threshold, flood_answered.size(), BACKLOG_BOUND);
+    end else if (first >= bound_answered.size() ||
+                 (first < flood_answered.size() && flood_answered[first] < bound_answered[first])) begin
+      fail($sformatf("mixed flood at BACKLOG_THRESHOLD %0d: %0d INITs answered, %0d at %0d, the first difference INIT %0d, refused at %0d",
+                     threshold, flood_answered.size(), bound_answered.size(), BACKLOG_BOUND,
+                     flood_answered[first], BACKLOG_BOUND));
+    end else begin
+      fail($sformatf("mixed flood at BACKLOG_THRESHOLD %0d: %0d INITs answered, %0d at %0d, the first difference INIT %0d, answered at %0d",
+                     threshold, flood_answered.size(), bound_answered.size(), BACKLOG_BOUND,
+                     bound_answered[first], BACKLOG_BOUND));
+    end
+  endfunction
+
+  // Every threshold of the mixed flood in one run, after the INIT flood, because the
+  // sign-off bench takes twelve runs at most.
+  task automatic mixed_floods();
+    mixed_flood(BACKLOG_BOUND, 1);
+    mixed_flood(BACKLOG_BOUND + 1, 1);
+    mixed_flood(1023, 1);
+    mixed_flood(BACKLOG_RESET, 0);
   endtask
 
   // HELD AND BUNDLED DATA
@@ -2813,6 +2900,10 @@ module kuskokwim_scp_tb;
       drain();
       check_leftovers();
     end
+    reset_both();
+  endtask
+
+  task automatic reset_both();
     reset_pulse(1, 1);
     repeat (20) @(negedge clk);
   endtask
@@ -2848,6 +2939,8 @@ module kuskokwim_scp_tb;
                initack_first, initack_last);
     end
     init_stream(800);
+    if ($test$plusargs("mixed_floods"))
+      mixed_floods();
   endtask
 
   task automatic test_backpressure();
@@ -2865,9 +2958,12 @@ module kuskokwim_scp_tb;
     lost_packets();
   endtask
 
-  task automatic test_mixedflood(int threshold);
-    run_case("mixedflood");
-    mixed_flood(threshold);
+  // A threshold above the bound is flooded after a flood at the bound, for comparison.
+  task automatic test_mixedflood(int threshold, bit write = 1);
+    run_case(test_name);
+    if (threshold > BACKLOG_BOUND)
+      mixed_flood(BACKLOG_BOUND, 1);
+    mixed_flood(threshold, write);
   endtask
 
   task automatic test_collide();
@@ -2909,7 +3005,12 @@ module kuskokwim_scp_tb;
     check_counters();
   endtask
 
+  // Directed tests of the repaired faults, each run by its own name
+  `include "tests_records.svh"
+  `include "tests_ports.svh"
+
   initial begin : main
+    bit found;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     latency_on = 1;
@@ -2919,22 +3020,29 @@ module kuskokwim_scp_tb;
     self_test();
     power_up();
     case (test_name)
-      "workload":      test_workload();
-      "initflood":     test_initflood();
-      "backpressure":  test_backpressure();
-      "handshake":     test_handshake();
-      "attack":        test_attack();
-      "regs":          test_regs();
-      "resets":        test_resets();
-      "losses":        test_losses();
-      "collide":       test_collide();
-      "sweep":         test_sweep();
-      "resetepoch":    test_resetepoch();
-      "resetboth":     test_resetboth();
-      "mixedflood":    test_mixedflood(1023);
-      "mixedflood400": test_mixedflood(400);
-      default:
-        fail({"unknown test ", test_name});
+      "workload":        test_workload();
+      "initflood":       test_initflood();
+      "backpressure":    test_backpressure();
+      "handshake":       test_handshake();
+      "attack":          test_attack();
+      "regs":            test_regs();
+      "resets":          test_resets();
+      "losses":          test_losses();
+      "collide":         test_collide();
+      "sweep":           test_sweep();
+      "resetepoch":      test_resetepoch();
+      "resetboth":       test_resetboth();
+      "mixedflood":      test_mixedflood(1023);
+      "mixedflood401":   test_mixedflood(401);
+      "mixedflood400":   test_mixedflood(400);
+      "mixedfloodreset": test_mixedflood(BACKLOG_RESET, 0);
+      default: begin
+        records_tests(test_name, found);
+        if (!found)
+          ports_tests(test_name, found);
+        if (!found)
+          fail({"unknown test ", test_name});
+      end
     endcase
     check_leftovers();
     finish_run();

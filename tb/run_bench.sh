@@ -29,7 +29,7 @@ while [ $# -gt 0 ]; do
 done
 mkdir -p "$work"
 [ -n "$tests" ] || tests="workload initflood handshake losses collide attack backpressure regs resets sweep
-  resetepoch resetboth mixedflood400"
+  resetepoch resetboth mixedflood mixedflood401 mixedflood400 mixedfloodreset"
 
 # FILE LIST
 if [ -z "$rtl_list" ]; then
