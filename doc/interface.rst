@@ -182,7 +182,9 @@ Ingress follows AXI4-Stream. ``s_axis_tvalid`` may be low between beats of a pac
   descriptors (it holds 512 beats and 256 packets). This happens while
   ``m_axis_tready`` holds the output back, and with ``m_axis_tready`` high only when
   248 packets or more wait, for example one-beat packets without a gap behind a
-  packet of about 244 beats or more.
+  packet of about 244 beats or more. At the ports, ingress is held back no earlier
+  than this. Beats already in the pipeline and the output register are taken as
+  well, and none is lost.
 
 Egress follows AXI4-Stream. Once ``m_axis_tvalid`` is high it stays high, with stable
 data, until the beat is taken, except when ``rst_n`` falls. ``m_axis_tvalid`` may be
@@ -392,6 +394,9 @@ Chunks bundled after the COOKIE-ECHO chunk (a packet longer than 44 bytes) are k
 The packet is written to the hold buffer with the COOKIE-ECHO chunk's type changed to
 PAD (132), its flags and length unchanged. It is released like any held packet. If
 the cookie fails, the held copy is discarded and only the cookie's cause is counted.
+If the copy finds no room, the cookie is still processed and only the bundled chunks
+are lost, counted as ``hold_full``, or under the cookie's cause alone if the cookie
+fails.
 
 Packet formats
 --------------
@@ -532,8 +537,8 @@ bytes 16 to 19 and its initial TSN at bytes 28 to 31. The record takes server_ta
 S and tsn_offset = initial TSN - T. The State Cookie parameter (type 7) is the first
 parameter of that type after byte 32, found past any address or other parameters.
 Its value, of length L = parameter length - 4, is the server's cookie. A chunk
-without it, or with L = 0, or with a parameter running past the chunk, makes the
-packet malformed.
+without it, or with L = 0, or with a parameter length below 4 or a parameter running
+past the chunk, makes the packet malformed.
 
 The packet leaves in direction 0 with the same path handle, 16 + L bytes rounded up
 to 4:
@@ -599,14 +604,14 @@ Order and timing at egress
 
 * Forwarded packets, including server INIT-ACKs leaving as COOKIE-ECHOs, leave in the
   order they came in.
-* Generated packets leave in the order they were built, and at each packet boundary
+* Generated packets may leave in any order among themselves. At each packet boundary
   a generated packet goes ahead of held packets still waiting.
 * Held packets of one record leave in the order they came in, after the COOKIE-ECHO
   that the record's server INIT-ACK became, and before any later forwarded packet of
   that record.
 * Any other two packets, including a generated and a forwarded packet with the same
-  tuser, may leave in either order. A testbench compares packets in order within
-  each pair of tuser and verification tag.
+  tuser, may leave in either order. A testbench compares forwarded and held packets
+  in order within each pair of tuser and verification tag.
 
 A forwarded packet leaves within 14 cycles of its last beat in, when the table banks
 and the output are free (measured as the specification's latency figure). Answer times
@@ -706,8 +711,9 @@ Word addresses. All registers are in the ``cfg_clk`` domain except the counters.
      - BACKLOG_THRESHOLD
      - RW
      - 384
-     - [9:0] egress backlog in beats at or above which INITs are dropped. From
-       release 1.3 on, values above 400 act as 400.
+     - [9:0] egress backlog in beats at or above which INITs are dropped. Values
+       above 400 act as 400. The backlog counts beats written into the egress buffer
+       and not yet read from it.
    * - 0x020-0x02F
      - COUNT_0..15
      - RO, write clears
@@ -759,33 +765,27 @@ record, so with TICK_SHIFT at 15 or more it ends within one tick.
 Backlog threshold
 ~~~~~~~~~~~~~~~~~
 
-An INIT is answered only while the egress backlog is below the threshold in effect.
-Release 1.3 bounds that threshold at 400 beats, as a late change (ECO) to release
-1.2. In 1.2 a higher threshold lets INITs that were already admitted fill the egress
-buffer to the 496 beats at which ingress is held back, for example under forwarded
-traffic of 11 beats in every 12 cycles with an INIT in each 12. The register itself
-is unchanged.
+An INIT is answered only while the egress backlog is below the threshold in effect,
+which is BACKLOG_THRESHOLD bounded at 400 beats. A higher threshold would let INITs
+that were already admitted fill the egress buffer to the 496 beats at which ingress is
+held back, for example under forwarded traffic of 11 beats in every 12 cycles with an
+INIT in each 12.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 34 33 33
 
    * - BACKLOG_THRESHOLD written
      - reads back
-     - threshold in effect, 1.2
-     - threshold in effect, 1.3
+     - threshold in effect
    * - 0 to 400
-     - the value written
      - the value written
      - the value written
    * - 401 to 1023
      - the value written
-     - the value written
      - 400
 
-With a threshold of 0 every INIT is dropped as ``init_busy``. Software that wrote a
-value above 400 sees more INITs dropped as ``init_busy`` on 1.3 under such a mix, and
-ingress stays at one beat per cycle.
+With a threshold of 0 every INIT is dropped as ``init_busy``.
 
 Counters
 ~~~~~~~~
@@ -940,7 +940,11 @@ Resets
 Both resets are asynchronous inputs that the slice synchronizes into their own clock
 domain (three flip-flops) and then applies synchronously, so both clocks must run
 while either reset is low. Each reset is also synchronized into the other domain, and
-both ends of every crossing are reset by either reset.
+both ends of every crossing are reset by either reset. A reset acts through its
+synchronizer and registered copies: ``s_axis_tready`` is low from the 4th ``clk``
+cycle after ``rst_n`` falls and ``m_axis_tvalid`` from the 6th, and ``cfg_ack`` from
+the 5th ``cfg_clk`` cycle after ``cfg_rst_n`` falls. A beat or register access
+completed before then is undone by the reset.
 
 ``rst_n`` alone clears the ``clk`` domain: every record becomes FREE, the egress and
 hold buffers and all queues empty, the counters and the timestamp go to zero, and the
@@ -955,8 +959,8 @@ in the specification, under Tags across resets). While the ``clk`` domain is in
 reset the register port answers a counter access at once, as fast as a ``cfg_clk``
 register, with zero data and STATUS bit 4 set, and a counter access already waiting
 for the ``clk`` domain is answered the same way. Once ``rst_n`` has ended, the
-``clk`` domain asks for a snapshot, and INITs and COOKIE-ECHOs are dropped until it
-arrives.
+``cfg_clk`` side, which sees it through its reset synchronizer, sends a snapshot,
+and INITs and COOKIE-ECHOs are dropped until it arrives.
 
 ``cfg_rst_n`` alone sets the ``cfg_clk`` registers to their reset values, clears both
 key valid bits, EPOCH and STATUS bits 1 and 4, and abandons a snapshot or counter

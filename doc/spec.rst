@@ -99,8 +99,9 @@ traffic that came in.
 Latency budget
 ~~~~~~~~~~~~~~
 
-For a one-beat packet that passes through, counted from the edge k on which its last
-beat is accepted to the first cycle in which ``m_axis_tvalid`` shows it:
+For a one-beat packet that passes through, counted in ``clk`` edges from the edge k
+that accepts its last beat to the first edge at which ``m_axis_tvalid`` is high with
+its first beat:
 
 ======= ================================================================
 cycle   step
@@ -131,8 +132,9 @@ wait it is ready before k+8 and the bound holds. A packet that fails a check is
 discarded by rewinding the buffer's write pointer and is never read.
 
 The testbench's ``latency_cycles`` is the largest, over the sustained run's packets
-that pass through, of first beat out minus the later of the last beat in and the
-cycle after the previous packet's last beat out. It must be at most 14.
+that pass through, of the same count in ``clk`` edges, started at the later of the
+edge that accepts the packet's last beat and the edge after the previous packet's
+last beat leaves. It must be at most 14.
 
 Egress bandwidth
 ~~~~~~~~~~~~~~~~
@@ -170,7 +172,9 @@ The bound matters under a steady mix of INITs and forwarded traffic. With forwar
 packets of 11 beats and one INIT in every 12 cycles, each answered INIT adds a
 two-beat INIT-ACK, so 13 beats must leave in every 12 cycles and the backlog rises
 until INITs are refused. With the threshold in effect at 400 or below it levels off
-under 496, and ingress keeps one beat per cycle.
+under 496, and ingress keeps one beat per cycle. The bound is applied at the INIT admission, so
+the register and its snapshot keep what software wrote, and a value above 400 acts as
+400.
 
 Each packet in the egress buffer also has a descriptor, from the cycle its last beat is
 written until its first beat leaves: the beat count, the number of words in the last
@@ -197,57 +201,6 @@ With ``m_axis_tready`` high the descriptors run short only when 248 packets or m
 wait, for example behind a packet of about 244 beats or more that is followed by
 one-beat packets without a gap.
 
-Backlog bound in release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Releases up to 1.2 compare the backlog with BACKLOG_THRESHOLD alone, and the register
-takes any 10-bit value. A threshold above 400 therefore lets the mix above fill the
-egress buffer to 496 beats and hold ingress back. In the testbench's mixed flood at a
-threshold of 1023, the 1.2 RTL takes 922 beats per 1,000 cycles.
-
-Release 1.3 adds the bound as its first late change. The INIT admission term of the
-cookie engine gets one more input, backlog < 400, which compares the 10-bit backlog
-with a constant. The register and its snapshot are unchanged, so software reads back
-what it wrote, and a threshold above 400 acts as 400, as TICK_SHIFT clamps its own
-range. We put the bound at the admission because it is the smallest form of the
-change. A clamp of the value after the register, where it would still read back,
-takes ten 2:1 selects. Since 400 is 0b0110010000, the backlog is 400 or more when bit
-9 is 1, or when bits 8 and 7 are both 1 and any of bits 6 to 4 is 1.
-
-The change is made as an ECO. The 1.2 RTL, testbench, model and cases stay as
-released, so that make rebuilds 1.2's layout. The RTL and testbench changes are
-patches in eco/threshold/, which ``make eco-tree`` applies in name order to a copy of
-the sources in build/eco/threshold/tree. ``make eco-bench`` runs the testbench on that
-copy, and ``make eco-function`` runs the sign-off command's design, bench, coverage and
-mutant checks there.
-
-In the layout the change is made in the metal layers from spare cells, on 1.2's routed
-database (``make eco-layout``, ``eco/threshold/layout.tcl``). In 1.2's netlist the
-backlog's bits and the term backlog < BACKLOG_THRESHOLD are single nets, so the change
-takes eight spare gates and no cell is added or moved:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 22 60
-
-   * - group
-     - gates
-     - function
-   * - near the backlog's subtractor (A ``spare_g40``, B ``spare_g50``)
-     - INVx1, NOR2, AOI22, NAND2, OAI22, BUFx4
-     - backlog < 400, as NOT(b9 OR (b8 AND b7 AND (b6 OR b5 OR b4))), driven south
-   * - near the admission logic (``spare_g15`` on both)
-     - NAND2, INVx3
-     - the term AND backlog < 400, to every load that the term had
-
-The AND stands in a second group because the term's loads lie about 70 um south of the
-subtractor. The term keeps its own driver over that distance, and the group's BUFx4
-drives the bound. With the whole change in one group beside the subtractor, its AO22x1
-drove the long wire and the path to the admission's clock gate missed setup by 46 ps
-at SS. Bit 6 is taken from its inverter rather than from the full adder's sum output,
-which is weak. The change connects or disconnects pins on 17 nets (7 of 1.2's, both
-groups' tie nets and 8 new ones), and only these are routed again.
-
 Association handshake
 ---------------------
 
@@ -259,8 +212,9 @@ OPEN only through the commit unit.
    the active key is valid, a place is free in the two-entry sign queue, the egress
    backlog is below the threshold in effect, the allocator offers a free index, and
    the hold buffer has 2 generated words, which are then taken. The index is the
-   first free record at or after a rotating pointer over the free-record map, which
-   then moves past it. It is not reserved. The sign core computes the MAC over T, the
+   next free record found by a search that moves forward over the free-record map
+   and wraps. A record freed behind the search is found on its next round. The index
+   is not reserved. The sign core computes the MAC over T, the
    INIT's fields, the timestamp word and the path handle, and the INIT-ACK is built
    with the cookie, written to the hold buffer and counted in ``initack_sent``.
 2. **COOKIE-ECHO from the client** (tag T). The key index and the lifetime are
@@ -327,7 +281,7 @@ reference model take T from the INIT-ACK, except where the next section fixes th
 Tags across resets
 ~~~~~~~~~~~~~~~~~~
 
-``rst_n`` clears G, the allocator's rotating pointer and every record. If nothing
+``rst_n`` clears G, the allocator's search and every record. If nothing
 else changed, the slice would issue after a reset the same tags, in the same order,
 as after the reset before it, whenever the key and the traffic were the same. A
 server that still holds an association from before the reset would then take the
@@ -396,8 +350,9 @@ and 24 cycles, plus one cycle to load the key state. With two messages in flight
 core finishes a MAC every 12 cycles, which meets one INIT-ACK per 16 cycles with 4
 cycles to spare, and one verify core keeps up with 83 COOKIE-ECHOs per 1,000 cycles.
 
-The answer time runs from the edge on which the request's last beat is accepted to
-the first cycle in which ``m_axis_tvalid`` shows the reply, with the core idle, no
+The answer time is counted in ``clk`` edges, from the edge that accepts the request's
+last beat to the first edge at which ``m_axis_tvalid`` is high with the reply's first
+beat, with the core idle, no
 bank wait, the hold buffer's port free and the output idle. These bounds are tested.
 
 .. list-table::
@@ -636,14 +591,17 @@ Each reset pin is synchronized in its own domain by three flip-flops and then ac
 synchronously, because the kit's scan flop has no asynchronous reset. Each unit takes
 its own registered copy, so that the fan-out closes at 1 GHz. Each reset is also
 brought into the other domain by a two-flop synchronizer, whose output resets that
-domain's ends of every crossing directly, without a registered copy. The toggle
-synchronizers have three flip-flops. An end therefore enters reset before it can see a
-toggle that the other end's reset has changed. The other end changes its toggle no
-earlier than three of its own cycles after the reset pin falls, and the change then
-needs three edges to cross, while the reset crosses in two. On release, an end whose
-synchronizers were held at zero sees a real toggle once, so no transfer is seen twice
-or invented. The minimum reset length of 8 ``cfg_clk`` cycles is derived in the
-interface document.
+domain's ends of every crossing directly, without a registered copy.
+
+The register port's crossings are four-phase request/acknowledge handshakes, with the
+request and the acknowledge each passing a two-flop synchronizer. The receiving
+register loads on the second edge of its clock after the first synchronizer stage
+takes the request, and the acknowledge rises in the next cycle. The source drops the
+request when it sees the acknowledge, and the acknowledge falls once the request has.
+A transfer completes only on a rising acknowledge, and a reset at either end clears
+that end's request or acknowledge, so a reset at most abandons a transfer and never
+shows one twice or invents one. The minimum reset length of 8 ``cfg_clk`` cycles is
+derived in the interface document.
 
 .. list-table::
    :header-rows: 1
@@ -654,26 +612,25 @@ interface document.
      - kind
    * - configuration snapshot
      - ``cfg_clk`` to ``clk``
-     - toggle handshake with qualified data (keys, valid bits, control, times,
-       INIT-ACK fields, threshold, EPOCH), launched after each change and after each
-       reset
-   * - snapshot request
-     - ``clk`` to ``cfg_clk``
-     - toggle, raised by the ``clk`` side after ``rst_n``
+     - handshake whose data are the configuration registers themselves (keys, valid
+       bits, control, times, INIT-ACK fields, threshold, EPOCH), sent after each
+       change, and after each ``rst_n`` once the ``cfg_clk`` side sees it through its
+       reset synchronizer
    * - counter access
      - both ways
-     - toggle request with address and write flag, toggle answer with 32-bit data
+     - handshake with a held request (address and write flag) and a held 32-bit
+       answer
    * - resets
      - both ways
      - two-flop synchronizers, also giving STATUS bit 0
 
-A snapshot's data sits in a launch register that changes only while the handshake is
-idle, at least one source cycle before the request toggles. EPOCH changes only while
-``rst_n``, seen in ``cfg_clk``, holds the ``cfg_clk`` end of the crossing in reset,
-and the ``clk`` end has been in reset since before that. Each crossing path is
-bounded by a maximum delay of 1 ns, less than one ``clk`` period, so the data has
-settled at the receiving register at least one ``clk`` period before the third
-synchronizer flop shows the toggle. These paths are excluded from the normal
+The configuration registers change only while the snapshot handshake is idle, since a
+write to one of them waits for a snapshot in flight, and the counter request and
+answer are loaded before their handshake starts. EPOCH changes only while ``rst_n``,
+seen in ``cfg_clk``, holds the ``cfg_clk`` end of the crossing in reset, and the
+``clk`` end has been in reset since before that. Each crossing path is bounded by a
+maximum delay of 1 ns, so the data settles within one ``clk`` period of its launch,
+before the receiving register loads. These paths are excluded from the normal
 cross-clock timing only with that bound in place.
 
 Timing budget at SS
@@ -1015,8 +972,6 @@ are printed as ``FIGURE name value``.
 
 The mixed flood of the Egress bandwidth section runs with BACKLOG_THRESHOLD at 1023,
 401, 400 and the reset value of 384, and ingress must take one beat per cycle in each.
-At 1023 the 1.2 RTL misses that, which ``make bench-misses`` keeps as a listed miss,
-and the case must pass on the copy that carries the change of release 1.3.
 
 Beyond the testbench, ``make model`` runs the two Murphi models, and the project's
 own scripts run a scan shift simulation through every chain, a short four-state
