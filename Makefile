@@ -3,16 +3,15 @@ REVISION ?= a
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci ci-rtl ci-frozen ci-eco ci-a ci-b ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-model \
+.PHONY: all ci ci-rtl ci-a ci-b ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-model \
 	ci-flow-b ci-early-b ci-floorplan-b bench bench-misses model units signoff signoff-a signoff-b \
-	signoff-base signoff-eco-a signoff-eco-b eco-views handoff checks
+	handoff checks
 
 all: final
 
 include flow/flow.mk
 include tools/tools.mk
 -include scripts/checks.mk
--include eco/eco.mk
 
 # FUNCTION
 bench:
@@ -59,8 +58,7 @@ ci-model:
 # CONTINUOUS INTEGRATION
 # Three parts run side by side: the function checks, revision A and revision B. Each
 # revision is placed, and its placed DEF gets the early sign-off and the floorplan check.
-# A's placed netlist is also proved equal to the RTL, and the late change's reference
-# netlist equal to the patched RTL. Two at a time, B's part waited for
+# A's placed netlist is also proved equal to the RTL. Two at a time, B's part waited for
 # the function checks and CI took 18 to 22 minutes; one after another, well past 20.
 # Each part is a make of its own on one job, because the layout flow's stages must not
 # run in parallel. The three together take 16 threads (8 for the sign-off command's
@@ -68,17 +66,8 @@ ci-model:
 ci:
 	$(MAKE) -j 3 --output-sync=recurse ci-rtl ci-a ci-b
 
-# The function part checks the frozen tree and the late change's patched copy side by
-# side, with half of the sign-off jobs each. One after the other they would take about
-# 22 minutes.
 ci-rtl:
 	$(MAKE) -j 1 ci-model ci-function bench-misses
-
-ci-frozen:
-	$(MAKE) -j 1 ci-model ci-function bench-misses
-
-ci-eco:
-	$(MAKE) -j 1 eco-configs-check eco-bench eco-function
 
 ci-a:
 	$(MAKE) -j 1 ci-flow ci-equivalence ci-early ci-floorplan
@@ -122,15 +111,8 @@ ci-floorplan-b: ci-flow-b
 # Every level from a clean checkout to GDS, the sign-off command on each, and the
 # project's own checks, one after another even under -j: two whole sign-off runs side
 # by side outgrew the 47 GB of the build machine twice (runs 13 and 14).
-#
-# Release 1.3 is the late change "threshold" on release 1.2's layouts: each revision's
-# base is built by the frozen flow and must equal 1.2's layout byte for byte, the change
-# is made on it in the metal layers (eco/eco.mk), and the change's configurations are
-# signed off. The bases' own configurations stay runnable (make signoff-base).
-.NOTPARALLEL: signoff signoff-base
-signoff: signoff-eco-a signoff-eco-b checks eco-checks eco-views
-
-signoff-base: signoff-a signoff-b checks
+.NOTPARALLEL: signoff
+signoff: signoff-a signoff-b checks
 
 # The project's own checks of what the sign-off command does not measure.
 checks:
@@ -147,12 +129,3 @@ signoff-a:
 signoff-b:
 	$(MAKE) final REVISION=b
 	signoff run signoff/kuskokwim_scp_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-eco-a signoff-eco-b: signoff-eco-%:
-	$(MAKE) eco-design eco-synth
-	$(MAKE) eco-layout REVISION=$*
-	signoff run signoff/kuskokwim_scp_$*_$(ECO_CHANGE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-# Hand-off views of both changed layouts, read back and compared with the bases'.
-eco-views:
-	for revision in a b; do $(MAKE) eco-handoff REVISION=$$revision || exit 1; done

@@ -117,4 +117,3 @@ check-bad-inputs:
 	@$(call expect_failure,grid_missed_feed,python3 scripts/grid_drop.py tests/cases/grid_drop_missed_feed.toml tests/cases/grid_drop_missed_feed.def tests/cases/grid_drop_power.tsv --tool $(DROP_TOOL) --work $(BAD_WORK)/grid_drop)
 	@$(call expect_failure,path_report_truncated,python3 scripts/path_report.py tests/cases/path_report_truncated kuskokwim_scp_a)
 	@$(call expect_failure,scan_inputs_none,$(SCAN_INPUT_TIE) < tests/cases/gating_ungated.v)
-	@$(call expect_failure,eco_splice_unrouted,python3 scripts/eco_splice.py tests/cases/eco_splice/base.def tests/cases/eco_splice/routed_unrouted.def tests/cases/eco_splice/touched_a.txt $(BAD_WORK)/eco_splice.def)
