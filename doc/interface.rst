@@ -178,6 +178,10 @@ Ingress follows AXI4-Stream. ``s_axis_tvalid`` may be low between beats of a pac
 * A table access other than a packet lookup has waited 8 cycles for its bank. The
   slice then holds ``s_axis_tready`` low for one cycle and counts it in
   ``bank_steal``.
+* Record changes wait in the commit unit, from 5 or more packets (open, free or touch
+  requests) or from 2 or more server INIT-ACKs (echo commits). ``s_axis_tready`` rises
+  again when fewer wait. This happens only under runs of short packets that change
+  records, such as one-beat ABORTs or COOKIE-ACKs without a gap.
 * The egress buffer has fewer than 16 free beats or fewer than 8 free packet
   descriptors (it holds 512 beats and 256 packets). This happens while
   ``m_axis_tready`` holds the output back, and with ``m_axis_tready`` high only when
@@ -755,12 +759,15 @@ A sweep pass over all records starts every PENDING_TIMEOUT ticks and every
 IDLE_TIMEOUT ticks. A pending pass marks each PENDING or ECHOED record that has no
 mark and frees each that has one. An idle pass does the same for OPEN records. Any
 record change except the sweep's own clears the mark, and so does a packet that
-passes its checks and hits an OPEN record whose mark is set. A PENDING or ECHOED
-record is therefore freed between PENDING_TIMEOUT and 2 x PENDING_TIMEOUT ticks after
-its last change, and an OPEN record between IDLE_TIMEOUT and 2 x IDLE_TIMEOUT ticks
-after its last packet, plus the time a pass takes. A pass visits one record at a time
-and, without other record changes in its way, takes at most 24 ``clk`` cycles per
-record, so with TICK_SHIFT at 15 or more it ends within one tick.
+passes its checks and hits an OPEN record whose mark is set. A pass leaves a record
+unchanged while one of its packets is between its lookup and the commit of its own
+record change, and the next pass visits it again. A PENDING or ECHOED record is
+therefore freed between PENDING_TIMEOUT and 2 x PENDING_TIMEOUT ticks after its last
+change, or later if its packets meet the passes, and an OPEN record between
+IDLE_TIMEOUT and 2 x IDLE_TIMEOUT ticks after its last packet, plus the time a pass
+takes. A pass visits one record at a time and, without other record changes in its
+way, takes at most 24 ``clk`` cycles per record, so with TICK_SHIFT at 15 or more it
+ends within one tick.
 
 Backlog threshold
 ~~~~~~~~~~~~~~~~~
@@ -893,11 +900,12 @@ Where requests meet
        is a retransmission if it carries the same C (the INIT is sent again with the
        next attempt) and ``echo_record_busy`` otherwise. This holds for any spacing,
        1 cycle or more.
-   * - a sweep inside a server INIT-ACK's window
-     - Both changes go through the commit unit. If the sweep frees the record first,
-       the INIT-ACK finds it FREE and is dropped as ``unknown_tag``. If the INIT-ACK
-       comes first, the record becomes ECHOED with its mark cleared and the sweep
-       only marks it. A record in use is not left free in the map.
+   * - a sweep visit while a packet of the record is in flight
+     - From the packet's lookup until the commit unit has taken the packet's own
+       change (open, free, touch or echo), the sweep neither marks nor frees the
+       record, and the next pass visits it. A forwarded packet therefore never finds
+       its record freed by the sweep, and a server COOKIE-ACK or INIT-ACK makes its
+       change. A record in use is not left free in the map.
    * - two server INIT-ACKs of one attempt
      - The first to reach the commit unit while the record is PENDING makes it
        ECHOED. The echo commit checks the state again, so every later one is dropped

@@ -261,7 +261,11 @@ OPEN only through the commit unit.
    ECHOED records that carry the mark from the previous pass, marking the others. An
    idle pass does the same for OPEN records every IDLE_TIMEOUT ticks. Any other
    record change clears the mark, and a packet that hits an OPEN record with its mark
-   set makes the commit unit clear it, at most once per record and pass.
+   set sends a touch request, which clears it. A pass leaves a record unchanged while
+   one of its packets is in flight, from the packet's lookup until the commit unit
+   has taken the packet's own request, and the next pass visits it again. A packet
+   that passed its lookup therefore never finds its record freed by the sweep, and a
+   forwarded COOKIE-ACK finds its record ECHOED unless another packet changed it.
 9. **Keys.** Each key has a valid bit, cleared by reset and by a write of any of its
    words and set by the write of its last word. Key and bit reach the ``clk`` domain
    in the same snapshot. No INIT is signed and no cookie verified with an invalid
@@ -428,8 +432,8 @@ address, read data, correction and decision, write queued.
      - OPEN, mark set: clear the mark.
    * - sweep
      - sweep pass
-     - pass kind matches the state: with the mark set, write FREE, and with it clear,
-       set it.
+     - pass kind matches the state and no packet of the record is in flight: with the
+       mark set, write FREE, and with it clear, set it.
    * - release read
      - hold buffer
      - no write. Returns the state (FREE if tag_check differs) and S.
@@ -451,6 +455,35 @@ following cycle carries no lookup, and the access takes that bank slot. Each suc
 cycle is counted in ``bank_steal``. In the sustained workload, with tags spread over
 the banks and packets of mixed length, no access needs to steal a cycle, or the
 throughput figure would fall below 1,000.
+
+Requests wait at the commit unit. The allocate and release ports hold one each, the
+echo port a queue of 5, and the packet port a queue of 12 entries, each with the
+open, free and touch requests of one packet, which are granted one at a time. The
+grant goes round robin over the eight sources. It moves on when the granted request
+cannot start because its record is still in the pipeline or the in-flight list is
+full, so such a request never stops the others. It stays only on a request that
+waits for its bank, which the steal bounds.
+
+No request is ever refused, because the queues hold ingress back (``s_axis_tready``
+low) before they can fill. A packet whose last beat ingress accepts in cycle k has its
+requests in the packet queue at k+7, and the hold is registered from the queue's
+count, so the packets accepted from k-7 to k can add entries that the hold has not
+seen. With one-beat packets that is 8 entries, and ingress is held while 5 or more
+wait, so at most 4 + 8 = 12 are needed. An echo request is queued a cycle earlier,
+at k+6, and a server INIT-ACK has at least two beats, so at most 4 echo requests are
+unseen. Ingress is held while 2 or more wait, so at most 1 + 4 = 5 are needed. With
+the three pipeline stages, at most 8 echo answers are outstanding, which the egress
+stage's match queue holds. The commit unit asserts in simulation that no request
+meets a full queue.
+
+The sweep must not change a record between a packet's lookup and the packet's own
+change, or a forwarded packet could find its record freed. The table keeps the index
+of the packet whose last beat has not yet arrived and of each last beat for the 6
+cycles until its requests are queued. In stage 2 of a sweep request the commit unit
+compares the record's index with these 7, with every queued packet entry and with
+every queued echo request, and a sweep that matches writes nothing. A lookup made up
+to 2 cycles before the sweep's decision is among them, and a later one sees the
+sweep's write in the in-flight list. The record is visited again by the next pass.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -564,7 +597,7 @@ banks.
 
 With six banks the bank (index mod 6) and row (index / 6) are not bit fields of the
 index. They are worked out once, where an index enters the table (the lookup decode,
-each commit request port, and the sweep, which counts bank and row directly), and they
+each commit request port or queue head, and the sweep, which counts bank and row directly), and they
 travel with the request through the commit pipeline and the in-flight list. The commit
 unit also learns whether each waiting request's bank is free before its round-robin
 grant settles, so neither a division nor a bank compare follows the grant.

@@ -17,6 +17,7 @@ module assoc_table
   input  logic                lk_valid,            // first beat at k+1
   input  logic [31:0]         lk_tag,              // header verification tag
   input  logic                lk_dir,              // 0 client to server, 1 server to client
+  input  logic                lk_last_valid,       // a last beat at k+1
   output logic                rsp_valid,           // lk_valid + 3 cycles, not registered here
   output logic                rsp_hit,             // in range, not FREE, tag_check matches
   output logic [1:0]          rsp_state,
@@ -100,6 +101,7 @@ module assoc_table
   localparam int unsigned BANK_BITS = 4;
   localparam int unsigned DEPTH     = 4;
   localparam int unsigned COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int unsigned FLIGHT     = 7;      // the open packet and six cycles after a last beat
   localparam int unsigned HOLD_AFTER = 4;      // cycles a bank access waits before it steals a slot
 
   typedef struct packed {
@@ -186,6 +188,15 @@ module assoc_table
   logic                     sweep_pending;
   logic                     sweep_idle;
   logic                     sweep_accept;
+  logic                     commit_hold;
+
+  logic                     packet_open_q;       // first beat looked up, last beat not yet in
+  logic [10:0]              packet_index_q;
+  logic [10:0]              packet_index;
+  logic [FLIGHT-2:0]        after_last_q;        // last beats of the past cycles
+  logic [10:0]              last_index_q [FLIGHT-1];
+  logic [FLIGHT-1:0]        flight_valid;
+  logic [10:0]              flight_index [FLIGHT];
 
   function automatic logic [BANK_BITS-1:0] bank_of(input logic [10:0] index);
     return BANK_BITS'(index % 11'(NUM_BANKS));
@@ -247,7 +258,7 @@ module assoc_table
     end
   end
 
-  assign lookup_hold = hold_q;
+  assign lookup_hold = hold_q || commit_hold;
 
   always_comb begin
     cnt_evt = '0;
@@ -385,6 +396,34 @@ module assoc_table
     .double (background_double)
   );
 
+  // PACKETS IN FLIGHT
+  // A packet's record index is kept from its lookup until its requests are in the commit
+  // unit's queues, 6 cycles after its last beat here.
+  assign packet_index = lk_valid ? lk_tag[10:0] : packet_index_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      packet_open_q <= 1'b0;
+      after_last_q <= '0;
+    end else begin
+      packet_open_q <= (lk_valid || packet_open_q) && !lk_last_valid;
+      after_last_q <= {after_last_q[FLIGHT-3:0], lk_last_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lk_valid) packet_index_q <= lk_tag[10:0];
+    last_index_q[0] <= packet_index;
+    for (int i = 1; i < FLIGHT - 1; i++) last_index_q[i] <= last_index_q[i-1];
+  end
+
+  assign flight_valid = {after_last_q, packet_open_q};
+  assign flight_index[0] = packet_index_q;
+
+  for (genvar i = 1; i < FLIGHT; i++) begin : g_flight
+    assign flight_index[i] = last_index_q[i-1];
+  end
+
   // IN-FLIGHT LIST
   inflight_list #(
     .DEPTH     (DEPTH),
@@ -416,7 +455,8 @@ module assoc_table
     .NUM_BANKS (NUM_BANKS),
     .ID_BITS   (ID_BITS),
     .DEPTH     (DEPTH),
-    .BANK_BITS (BANK_BITS)
+    .BANK_BITS (BANK_BITS),
+    .FLIGHT    (FLIGHT)
   ) u_commit (
     .clk              (clk),
     .scan_en          (scan_en),
@@ -475,6 +515,9 @@ module assoc_table
     .sweep_pending    (sweep_pending),
     .sweep_idle       (sweep_idle),
     .sweep_accept     (sweep_accept),
+    .flight_valid     (flight_valid),
+    .flight_index     (flight_index),
+    .hold             (commit_hold),
     .list_index       (list_commit_index),
     .list_hit         (list_commit_hit),
     .list_data        (list_commit_data),

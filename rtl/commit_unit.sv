@@ -6,6 +6,7 @@ module commit_unit
   parameter int unsigned ID_BITS    = 4,
   parameter int unsigned DEPTH      = 4,
   parameter int unsigned BANK_BITS  = 4,
+  parameter int unsigned FLIGHT     = 7,
   parameter int unsigned COUNT_BITS = $clog2(DEPTH + 1)
 ) (
   input  logic                     clk,
@@ -62,7 +63,7 @@ module commit_unit
   output logic [1:0]               rel_state,
   output logic [31:0]              rel_server_tag,
 
-  // TOUCH (packet on a marked OPEN record)
+  // TOUCH (packet on a marked OPEN record), with open and free from the same packet
   input  logic                     touch_valid,
   output logic                     touch_ready,
   input  logic [31:0]              touch_tag,
@@ -81,6 +82,12 @@ module commit_unit
   input  logic                     sweep_pending,
   input  logic                     sweep_idle,
   output logic                     sweep_accept,
+
+  // PACKETS LOOKED UP AND NOT YET QUEUED, their records are skipped by the sweep
+  input  logic [FLIGHT-1:0]        flight_valid,
+  input  logic [10:0]              flight_index [FLIGHT],
+
+  output logic                     hold,            // registered, ingress accepts no beat
 
   // IN-FLIGHT LIST: index one cycle ahead of the decision
   output logic [10:0]              list_index,
@@ -153,12 +160,38 @@ module commit_unit
     logic                     in_range;
   } stage_t;
 
-  logic [PORTS-1:0]         full_q;
-  logic [ID_BITS-1:0]       buffer_id [OP_TOUCH];  // touch has no id
+  // QUEUE SIZES
+  // Ingress is held while HOLD_AT or more requests wait in a queue. Packets accepted before
+  // the hold is seen still add up to LATE + 1 requests (one per cycle, or one per two-beat
+  // INIT-ACK for echo requests) to at most HOLD_AT - 1 waiting, so no queue overflows.
+  localparam int unsigned PACKET_DEPTH   = 12;
+  localparam int unsigned PACKET_LATE    = 7;
+  localparam int unsigned PACKET_HOLD_AT = PACKET_DEPTH - PACKET_LATE;
+  localparam int unsigned ECHO_DEPTH     = 5;
+  localparam int unsigned ECHO_LATE      = 3;
+  localparam int unsigned ECHO_HOLD_AT   = ECHO_DEPTH - ECHO_LATE;
+  localparam int unsigned PACKET_BITS    = $clog2(PACKET_DEPTH);
+  localparam int unsigned ECHO_BITS      = $clog2(ECHO_DEPTH);
+
+  // Kinds of one packet's requests, in the bit order of the ports
+  localparam int unsigned KIND_OPEN  = 0;
+  localparam int unsigned KIND_FREE  = 1;
+  localparam int unsigned KIND_TOUCH = 2;
+
+  typedef struct packed {
+    logic [2:0]         kinds;
+    logic [ID_BITS-1:0] open_id;
+    logic [ID_BITS-1:0] free_id;
+    logic [31:0]        tag;
+  } packet_request_t;
+
+  logic                     alloc_full_q;
+  logic                     rel_full_q;
+  logic [PORTS-1:0]         waiting;
+  logic [PORTS-1:0]         direct;
+  logic [ID_BITS-1:0]       buffer_id [PORTS];
   logic [31:0]              buffer_tag [PORTS];
   logic [31:0]              alloc_client_q;
-  logic [31:0]              echo_server_q;
-  logic [31:0]              echo_itsn_q;
   request_t                 buffer [PORTS];
   place_t                   buffer_place [PORTS];
   logic                     scrub_full_q;
@@ -176,6 +209,29 @@ module commit_unit
   logic [31:0]              server_tag_q;
   logic                     accepted_q;
   logic [10:0]              index_q;
+
+  packet_request_t          packet_q [PACKET_DEPTH];
+  logic [PACKET_DEPTH-1:0]  packet_used_q;
+  logic [PACKET_BITS-1:0]   packet_head_q;
+  logic [PACKET_BITS-1:0]   packet_tail_q;
+  logic [PACKET_BITS:0]     packet_count_q;
+  logic [2:0]               packet_done_q;       // kinds of the head already granted
+  logic [2:0]               packet_left;
+  logic                     packet_push;
+  logic                     packet_pop;
+  logic [2:0]               packet_granted;      // kind granted in this cycle
+  packet_request_t          packet_new;
+  packet_request_t          packet_head;
+
+  request_t                 echo_q [ECHO_DEPTH];
+  logic [ECHO_DEPTH-1:0]    echo_used;
+  logic [ECHO_BITS:0]       echo_slot;
+  logic [ECHO_BITS:0]       echo_count_q;
+  logic                     echo_push;
+  logic                     echo_pop;
+  request_t                 echo_head;
+  place_t                   echo_place;
+  place_t                   packet_place;
 
   logic [10:0]              index3;
   logic [PORTS-1:0]         port_valid;
@@ -196,6 +252,8 @@ module commit_unit
   logic [COUNT_BITS:0]      reserved;
   logic                     space;
   logic                     advance;
+  logic                     flight2;
+  logic                     flight3_q;           // stage 3 record has a packet in flight
 
   rec_data_t                newest;
   logic                     single;
@@ -220,8 +278,11 @@ module commit_unit
     return 7'(index / 11'(NUM_BANKS));
   endfunction
 
-  // REQUEST PORTS: a request goes straight into the pipeline when it can, else it waits in its buffer
+  // REQUEST PORTS
+  // Allocate, echo and release requests go straight into the pipeline when they can, else
+  // they wait in a buffer or queue. Open, free and touch requests always pass their queue.
   assign port_valid = {touch_valid, rel_valid, free_valid, open_valid, echo_valid, alloc_valid} & {PORTS{!rst}};
+  assign direct = 6'b010011;
   assign port_request[OP_ALLOC] = '{id: alloc_id, tag: alloc_tag, arg0: alloc_client_tag, arg1: '0};
   assign port_request[OP_ECHO] = '{id: echo_id, tag: echo_tag, arg0: echo_server_tag, arg1: echo_itsn};
   assign port_request[OP_OPEN] = '{id: open_id, tag: open_tag, arg0: '0, arg1: '0};
@@ -229,31 +290,41 @@ module commit_unit
   assign port_request[OP_REL] = '{id: rel_id, tag: rel_tag, arg0: '0, arg1: '0};
   assign port_request[OP_TOUCH] = '{id: '0, tag: touch_tag, arg0: '0, arg1: '0};
 
-  assign alloc_ready = !full_q[OP_ALLOC] && !rst;
-  assign echo_ready = !full_q[OP_ECHO] && !rst;
-  assign open_ready = !full_q[OP_OPEN] && !rst;
-  assign free_ready = !full_q[OP_FREE] && !rst;
-  assign rel_ready = !full_q[OP_REL] && !rst;
-  assign touch_ready = !full_q[OP_TOUCH] && !rst;
+  assign alloc_ready = !alloc_full_q && !rst;
+  assign echo_ready = echo_count_q != (ECHO_BITS + 1)'(ECHO_DEPTH) && !rst;
+  assign open_ready = packet_count_q != (PACKET_BITS + 1)'(PACKET_DEPTH) && !rst;
+  assign free_ready = open_ready;
+  assign rel_ready = !rel_full_q && !rst;
+  assign touch_ready = open_ready;
 
   assign buffer[OP_ALLOC] = '{id: buffer_id[OP_ALLOC], tag: buffer_tag[OP_ALLOC], arg0: alloc_client_q, arg1: '0};
-  assign buffer[OP_ECHO] = '{id: buffer_id[OP_ECHO], tag: buffer_tag[OP_ECHO], arg0: echo_server_q, arg1: echo_itsn_q};
-  assign buffer[OP_OPEN] = '{id: buffer_id[OP_OPEN], tag: buffer_tag[OP_OPEN], arg0: '0, arg1: '0};
-  assign buffer[OP_FREE] = '{id: buffer_id[OP_FREE], tag: buffer_tag[OP_FREE], arg0: '0, arg1: '0};
+  assign buffer[OP_ECHO] = echo_head;
+  assign buffer[OP_OPEN] = '{id: packet_head.open_id, tag: packet_head.tag, arg0: '0, arg1: '0};
+  assign buffer[OP_FREE] = '{id: packet_head.free_id, tag: packet_head.tag, arg0: '0, arg1: '0};
   assign buffer[OP_REL] = '{id: buffer_id[OP_REL], tag: buffer_tag[OP_REL], arg0: '0, arg1: '0};
-  assign buffer[OP_TOUCH] = '{id: '0, tag: buffer_tag[OP_TOUCH], arg0: '0, arg1: '0};
+  assign buffer[OP_TOUCH] = '{id: '0, tag: packet_head.tag, arg0: '0, arg1: '0};
 
-  assign pending = {sweep_valid, scrub_full_q, full_q | port_valid};
+  assign waiting[OP_ALLOC] = alloc_full_q;
+  assign waiting[OP_ECHO] = echo_count_q != '0;
+  assign waiting[OP_OPEN] = packet_left[KIND_OPEN];
+  assign waiting[OP_FREE] = packet_left[KIND_FREE];
+  assign waiting[OP_REL] = rel_full_q;
+  assign waiting[OP_TOUCH] = packet_left[KIND_TOUCH];
+
+  assign pending = {sweep_valid, scrub_full_q, waiting | (port_valid & direct)};
 
   // BANK AND ROW OF EACH SOURCE
   // Worked out per port, before the grant, so that the division by NUM_BANKS stays off
-  // the path from the grant to the bank schedule. Waiting requests keep theirs in a register.
+  // the path from the grant to the bank schedule.
   always_comb begin
     for (int s = 0; s < PORTS; s++) begin
       port_place[s].bank = bank_of(port_request[s].tag[10:0]);
       port_place[s].row = row_of(port_request[s].tag[10:0]);
     end
   end
+
+  assign echo_place = '{bank: bank_of(echo_head.tag[10:0]), row: row_of(echo_head.tag[10:0])};
+  assign packet_place = '{bank: bank_of(packet_head.tag[10:0]), row: row_of(packet_head.tag[10:0])};
 
   // Whether each source's bank is free, found before the grant for the same reason
   always_comb begin
@@ -271,8 +342,11 @@ module commit_unit
     end
   end
 
-  // SELECTION: round robin, held on one source while it waits for its bank
-  // Source numbers wrap at 8, so the search after last_q needs no range check
+  // SELECTION
+  // Round robin. The grant stays only on a request that waits for its bank, which the
+  // steal bounds, and moves on from one whose record is still in the pipeline or that
+  // finds the in-flight list full, so that such a request never stalls the others.
+  // Source numbers wrap at 8, so the search after last_q needs no range check.
   always_comb begin
     grant_any = 1'b0;
     grant = '0;
@@ -295,9 +369,9 @@ module commit_unit
     selected_place = '0;
     selected_bank_free = 1'b0;
     for (int s = 0; s < PORTS; s++) begin
-      selected = selected | ((full_q[s] ? buffer[s] : port_request[s]) & {$bits(request_t){grant == 3'(s)}});
-      selected_place = selected_place | ((full_q[s] ? buffer_place[s] : port_place[s]) & {$bits(place_t){grant == 3'(s)}});
-      selected_bank_free = selected_bank_free | ((full_q[s] ? buffer_bank_free[s] : port_bank_free[s]) && grant == 3'(s));
+      selected = selected | ((waiting[s] ? buffer[s] : port_request[s]) & {$bits(request_t){grant == 3'(s)}});
+      selected_place = selected_place | ((waiting[s] ? buffer_place[s] : port_place[s]) & {$bits(place_t){grant == 3'(s)}});
+      selected_bank_free = selected_bank_free | ((waiting[s] ? buffer_bank_free[s] : port_bank_free[s]) && grant == 3'(s));
     end
     if (grant == OP_SCRUB) begin
       selected.tag = {21'd0, scrub_index_q};
@@ -334,70 +408,153 @@ module commit_unit
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      full_q <= '0;
+      alloc_full_q <= 1'b0;
+      rel_full_q <= 1'b0;
       scrub_full_q <= 1'b0;
       last_q <= '0;
       locked_q <= 1'b0;
       locked_source_q <= '0;
     end else begin
-      for (int s = 0; s < PORTS; s++) begin
-        if (full_q[s]) begin
-          full_q[s] <= !(advance && grant == 3'(s));
-        end else begin
-          full_q[s] <= port_valid[s] && !(advance && grant == 3'(s));
-        end
-      end
+      alloc_full_q <= (alloc_full_q || port_valid[OP_ALLOC]) && !(advance && grant == OP_ALLOC);
+      rel_full_q <= (rel_full_q || port_valid[OP_REL]) && !(advance && grant == OP_REL);
       if (scrub_full_q) begin
         scrub_full_q <= !(advance && grant == OP_SCRUB);
       end else begin
         scrub_full_q <= scrub_valid;
       end
-      if (advance) begin
+      if (grant_any) begin
         last_q <= grant;
       end
-      locked_q <= entry.valid && !advance;
+      locked_q <= read_request && !advance;
       locked_source_q <= grant;
     end
   end
 
   // PORT BUFFERS
-  // Each port's buffer loads while the port is empty, on a clock gated by that. Synthesis
+  // Each buffer loads while its port is empty, on a clock gated by that. Synthesis
   // finds no enable in these holds, so the gates are placed here.
-  logic [PORTS-1:0] port_clk;
-
   for (genvar s = 0; s < PORTS; s++) begin : g_port
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (!full_q[s]),
-      .test_enable (scan_en),
-      .gated_clk   (port_clk[s])
-    );
-
-    logic [31:0] tag_q;
-    place_t      place_q;
-
-    always_ff @(posedge port_clk[s]) begin
-      tag_q <= port_request[s].tag;
-      place_q <= port_place[s];
-    end
-
-    assign buffer_tag[s] = tag_q;
-    assign buffer_place[s] = place_q;
-
-    if (s < OP_TOUCH) begin : g_id
+    if (s == OP_ALLOC || s == OP_REL) begin : g_buffer
+      logic        port_clk;
+      logic [31:0] tag_q;
+      place_t      place_q;
       logic [ID_BITS-1:0] id_q;
 
-      always_ff @(posedge port_clk[s]) id_q <= port_request[s].id;
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (!waiting[s]),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+      );
 
+      always_ff @(posedge port_clk) begin
+        tag_q <= port_request[s].tag;
+        place_q <= port_place[s];
+        id_q <= port_request[s].id;
+      end
+
+      if (s == OP_ALLOC) begin : g_client
+        always_ff @(posedge port_clk) alloc_client_q <= alloc_client_tag;
+      end
+
+      assign buffer_tag[s] = tag_q;
+      assign buffer_place[s] = place_q;
       assign buffer_id[s] = id_q;
+    end else if (s == OP_ECHO) begin : g_echo
+      assign buffer_tag[s] = echo_head.tag;
+      assign buffer_place[s] = echo_place;
+      assign buffer_id[s] = echo_head.id;
+    end else begin : g_packet
+      assign buffer_tag[s] = packet_head.tag;
+      assign buffer_place[s] = packet_place;
+      assign buffer_id[s] = '0;
     end
   end
 
-  always_ff @(posedge port_clk[OP_ALLOC]) alloc_client_q <= alloc_client_tag;
+  // PACKET REQUEST QUEUE
+  // One entry per packet, holding its open, free and touch requests, which are granted
+  // one at a time. The entry leaves when the last of them is granted.
+  always_comb begin
+    packet_new.kinds = {touch_valid, free_valid, open_valid};
+    packet_new.open_id = open_id;
+    packet_new.free_id = free_id;
+    packet_new.tag = open_valid ? open_tag : (free_valid ? free_tag : touch_tag);
+  end
 
-  always_ff @(posedge port_clk[OP_ECHO]) begin
-    echo_server_q <= echo_server_tag;
-    echo_itsn_q <= echo_itsn;
+  assign packet_head = packet_q[packet_head_q];
+  assign packet_left = packet_used_q[packet_head_q] ? packet_head.kinds & ~packet_done_q : 3'b000;
+  assign packet_push = |{touch_valid, free_valid, open_valid} && packet_count_q != (PACKET_BITS + 1)'(PACKET_DEPTH);
+
+  assign packet_granted = advance ? {grant == OP_TOUCH, grant == OP_FREE, grant == OP_OPEN} : 3'b000;
+  assign packet_pop = packet_granted != '0 && (packet_left & ~packet_granted) == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_used_q <= '0;
+      packet_head_q <= '0;
+      packet_tail_q <= '0;
+      packet_count_q <= '0;
+      packet_done_q <= '0;
+    end else begin
+      if (packet_push) begin
+        packet_used_q[packet_tail_q] <= 1'b1;
+        packet_tail_q <= packet_tail_q == PACKET_BITS'(PACKET_DEPTH - 1) ? '0 : packet_tail_q + 1'b1;
+      end
+      if (packet_pop) begin
+        packet_used_q[packet_head_q] <= 1'b0;
+        packet_head_q <= packet_head_q == PACKET_BITS'(PACKET_DEPTH - 1) ? '0 : packet_head_q + 1'b1;
+      end
+      packet_done_q <= packet_pop ? '0 : packet_done_q | packet_granted;
+      packet_count_q <= packet_count_q + (PACKET_BITS + 1)'(packet_push) - (PACKET_BITS + 1)'(packet_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (packet_push) packet_q[packet_tail_q] <= packet_new;
+  end
+
+  // ECHO REQUEST QUEUE
+  // A shift queue, its head always in entry 0
+  assign echo_head = echo_q[0];
+  assign echo_pop = advance && grant == OP_ECHO && echo_count_q != '0;
+  assign echo_push = port_valid[OP_ECHO] && !(advance && grant == OP_ECHO && echo_count_q == '0)
+                     && echo_count_q != (ECHO_BITS + 1)'(ECHO_DEPTH);
+  assign echo_slot = echo_count_q - (ECHO_BITS + 1)'(echo_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) echo_count_q <= '0;
+    else echo_count_q <= echo_count_q + (ECHO_BITS + 1)'(echo_push) - (ECHO_BITS + 1)'(echo_pop);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ECHO_DEPTH; i++) begin
+      if (echo_push && echo_slot == (ECHO_BITS + 1)'(i)) begin
+        echo_q[i] <= port_request[OP_ECHO];
+      end else if (echo_pop && i < ECHO_DEPTH - 1) begin
+        echo_q[i] <= echo_q[i+1];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ECHO_DEPTH; i++) echo_used[i] = echo_count_q > (ECHO_BITS + 1)'(i);
+  end
+
+  // The hold leaves room for every request that can still arrive, so none is ever refused
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(|{touch_valid, free_valid, open_valid}) || open_ready);
+      assert (!port_valid[OP_ECHO] || echo_ready);
+    end
+  end
+
+  // INGRESS HOLD
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= packet_count_q >= (PACKET_BITS + 1)'(PACKET_HOLD_AT) || echo_count_q >= (ECHO_BITS + 1)'(ECHO_HOLD_AT);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -444,6 +601,25 @@ module commit_unit
 
   always_ff @(posedge clk) begin
     map_free_q <= map_query_free;
+  end
+
+  // Whether the stage 2 record has a packet looked up and not yet through the commit
+  // unit: in the lookup pipeline, or with a request still queued. A sweep skips it.
+  always_comb begin
+    flight2 = 1'b0;
+    for (int i = 0; i < FLIGHT; i++) begin
+      flight2 = flight2 | (flight_valid[i] && flight_index[i] == stage2_q.request.tag[10:0]);
+    end
+    for (int i = 0; i < PACKET_DEPTH; i++) begin
+      flight2 = flight2 | (packet_used_q[i] && packet_q[i].tag[10:0] == stage2_q.request.tag[10:0]);
+    end
+    for (int i = 0; i < ECHO_DEPTH; i++) begin
+      flight2 = flight2 | (echo_used[i] && echo_q[i].tag[10:0] == stage2_q.request.tag[10:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight3_q <= flight2;
   end
 
   // STAGE 3: correction, newest copy from the in-flight list, decision
@@ -522,7 +698,7 @@ module commit_unit
         if (stage3_q.in_range && double) begin
           updated = '0;
           write = 1'b1;
-        end else if (in_use && ((stage3_q.request.arg0[0] && current != ST_OPEN) || (stage3_q.request.arg0[1] && current == ST_OPEN))) begin
+        end else if (in_use && !flight3_q && ((stage3_q.request.arg0[0] && current != ST_OPEN) || (stage3_q.request.arg0[1] && current == ST_OPEN))) begin
           if (newest.mark) begin
             updated = '0;
           end else begin

@@ -312,6 +312,7 @@ module kuskokwim_scp
     .lk_valid         (lk_valid),
     .lk_tag           (lk_tag),
     .lk_dir           (lk_dir),
+    .lk_last_valid    (beat_valid && beat.last),
     .rsp_valid        (rsp_valid),
     .rsp_hit          (rsp_hit),
     .rsp_state        (rsp_state),

@@ -83,7 +83,7 @@ module packet_classifier
   output logic [15:0]             sa_handle,
 
   // RECORD COMMITS
-  output logic                    echo_valid,         // from the last beat's cycle on
+  output logic                    echo_valid,         // in the last beat's cycle
   input  logic                    echo_ready,
   output logic [ID_BITS-1:0]      echo_id,
   output logic [31:0]             echo_tag,
@@ -334,7 +334,6 @@ module packet_classifier
   logic                want_open;
   logic                want_free;
   logic                cookie_ok;
-  logic                echo_full;
   logic                ends_record;
   logic                want_touch;
   logic                marked_now;
@@ -376,8 +375,7 @@ module packet_classifier
           drop_cause[EV_EARLY_SACK_SHUTDOWN] = early_shift && !ends_record;
         end
         KIND_REALIGN: begin
-          // the COOKIE-ECHO leaves behind its echo commit, so the commit must find a place
-          keep_now = cookie_ok && !echo_full && !beat.first;
+          keep_now = cookie_ok && !beat.first;
           drop_cause[EV_MALFORMED] = !cookie_ok;
         end
         KIND_INIT:    want_init = 1'b1;
@@ -468,94 +466,56 @@ module packet_classifier
   assign sa_tag      = ce_tag;
   assign sa_handle   = init_handle;
 
-  // RECORD COMMIT QUEUES
-  // One request waits at each port; a second one arriving while it waits is lost and the
-  // record is left to the sweep, which keeps ingress from ever waiting on the commit unit.
-  // The echo commit of a server INIT-ACK is issued by the egress stage when its COOKIE-ECHO
-  // commits there.
-  logic open_load;
-  logic free_load;
+  // RECORD COMMITS
+  // A packet's open, free and touch requests go out together in the cycle after its last
+  // beat. The commit unit queues every one of them, holding ingress back before its queue
+  // could fill, so the ready inputs are never low here.
+  logic        request_load;
+  logic [31:0] request_tag_q;
 
-  assign open_load = last_beat && packet_fine && want_open;
-  assign free_load = last_beat && packet_fine && want_free;
+  assign request_load = last_beat && packet_fine;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      open_valid <= 1'b0;
-      free_valid <= 1'b0;
-      open_id    <= '0;
-      free_id    <= '0;
+      open_valid  <= 1'b0;
+      free_valid  <= 1'b0;
+      touch_valid <= 1'b0;
+      open_id     <= '0;
+      free_id     <= '0;
     end else begin
-      if (open_valid && open_ready) open_id <= open_id + 1'b1;
-      if (free_valid && free_ready) free_id <= free_id + 1'b1;
-      if (open_load && !(open_valid && !open_ready)) open_valid <= 1'b1;
-      else if (open_ready) open_valid <= 1'b0;
-      if (free_load && !(free_valid && !free_ready)) free_valid <= 1'b1;
-      else if (free_ready) free_valid <= 1'b0;
+      open_valid  <= request_load && want_open;
+      free_valid  <= request_load && want_free;
+      touch_valid <= request_load && want_touch;
+      if (open_valid) open_id <= open_id + 1'b1;
+      if (free_valid) free_id <= free_id + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (open_load && !(open_valid && !open_ready)) open_tag <= tag_now;
-    if (free_load && !(free_valid && !free_ready)) free_tag <= tag_now;
+    if (last_beat) request_tag_q <= tag_now;
   end
+
+  assign open_tag = request_tag_q;
+  assign free_tag = request_tag_q;
+  assign touch_tag = request_tag_q;
 
   // ECHO COMMIT
   // The request goes out in the last beat's own cycle, so that its answer is back before
-  // the COOKIE-ECHO reaches the output; two more wait behind it if the port is busy.
-  logic        echo_new;
-  logic [1:0]  echo_count_q;
-  logic [31:0] echo_tag_q    [2];
-  logic [31:0] echo_server_q [2];
-  logic [31:0] echo_itsn_q   [2];
-  logic        echo_pop;
-  logic        echo_slot;
-
-  // A converted INIT-ACK is never one beat long, so the registered kind is used here and
-  // the first-beat decision stays off this path into the commit unit. For the same reason
-  // the fields come straight from the context registers, not through the first-beat select.
-  assign echo_new = last_beat && !beat.first && kind_q == KIND_REALIGN && packet_fine && cookie_ok && !echo_full;
-  assign echo_full = echo_count_q == 2'd2;
-  assign echo_valid = echo_count_q != 2'd0 || echo_new;
-  assign echo_tag = echo_count_q != 2'd0 ? echo_tag_q[0] : vtag_q;
-  assign echo_server_tag = echo_count_q != 2'd0 ? echo_server_q[0] : word4_q;
-  assign echo_itsn = echo_count_q != 2'd0 ? echo_itsn_q[0] : word7_q;
-  assign echo_pop = echo_valid && echo_ready;
-  assign echo_slot = echo_count_q == 2'd2 || (echo_count_q == 2'd1 && !echo_pop);
+  // the COOKIE-ECHO reaches the output. A converted INIT-ACK is never one beat long, so the
+  // registered kind and the context registers feed it, and the first-beat decision stays
+  // off this path into the commit unit.
+  assign echo_valid = last_beat && !beat.first && kind_q == KIND_REALIGN && packet_fine && cookie_ok;
+  assign echo_tag = vtag_q;
+  assign echo_server_tag = word4_q;
+  assign echo_itsn = word7_q;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
-      echo_count_q <= 2'd0;
-      echo_id      <= '0;
-    end else begin
-      echo_count_q <= echo_count_q + 2'(echo_new) - 2'(echo_pop);
-      if (echo_pop) echo_id <= echo_id + 1'b1;
-    end
+    if (rst_q) echo_id <= '0;
+    else if (echo_valid) echo_id <= echo_id + 1'b1;
   end
 
-  always_ff @(posedge clk) begin
-    if (echo_pop && echo_count_q == 2'd2) begin
-      echo_tag_q[0]    <= echo_tag_q[1];
-      echo_server_q[0] <= echo_server_q[1];
-      echo_itsn_q[0]   <= echo_itsn_q[1];
-    end
-    if (echo_new && !(echo_pop && echo_count_q == 2'd0)) begin
-      echo_tag_q[echo_slot]    <= vtag_q;
-      echo_server_q[echo_slot] <= word4_q;
-      echo_itsn_q[echo_slot]   <= word7_q;
-    end
-  end
-
-  // SWEEP MARK TOUCH
-  always_ff @(posedge clk) begin
-    if (rst_q) touch_valid <= 1'b0;
-    else if (last_beat && packet_fine && want_touch) touch_valid <= 1'b1;
-    else if (touch_ready) touch_valid <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (last_beat && packet_fine && want_touch && !(touch_valid && !touch_ready)) touch_tag <= tag_now;
-  end
+  logic unused_ready;
+  assign unused_ready = echo_ready ^ open_ready ^ free_ready ^ touch_ready;
 
   logic unused_keep;
   assign unused_keep = ^beat.keep;
