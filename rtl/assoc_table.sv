@@ -258,7 +258,12 @@ module assoc_table
     end
   end
 
-  assign lookup_hold = hold_q || commit_hold;
+  // One register drives lookup_hold, to keep the path to s_axis_tready short
+  always_ff @(posedge clk) begin
+    if (reset_q) lookup_hold <= 1'b0;
+    else lookup_hold <= steal || commit_hold;
+  end
+
 
   always_comb begin
     cnt_evt = '0;

@@ -87,7 +87,7 @@ module commit_unit
   input  logic [FLIGHT-1:0]        flight_valid,
   input  logic [10:0]              flight_index [FLIGHT],
 
-  output logic                     hold,            // registered, ingress accepts no beat
+  output logic                     hold,            // ingress must accept no beat from the next cycle
 
   // IN-FLIGHT LIST: index one cycle ahead of the decision
   output logic [10:0]              list_index,
@@ -548,14 +548,8 @@ module commit_unit
     end
   end
 
-  // INGRESS HOLD
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      hold <= 1'b0;
-    end else begin
-      hold <= packet_count_q >= (PACKET_BITS + 1)'(PACKET_HOLD_AT) || echo_count_q >= (ECHO_BITS + 1)'(ECHO_HOLD_AT);
-    end
-  end
+  // INGRESS HOLD, registered with the steal in the table
+  assign hold = packet_count_q >= (PACKET_BITS + 1)'(PACKET_HOLD_AT) || echo_count_q >= (ECHO_BITS + 1)'(ECHO_HOLD_AT);
 
   always_ff @(posedge clk) begin
     if (!scrub_full_q) begin
