@@ -842,7 +842,8 @@ order: framing (``tkeep``, length), CRC, chunk format, then the causes of its ty
      - valid COOKIE-ECHOs whose record belongs to another association
    * - 10
      - ``hold_full``
-     - packets to be held that find no room in the held share or the held-record list
+     - packets to be held that find no room in the held share or no free held-packet
+       descriptor (a bundled COOKIE-ECHO's copy only if its cookie passes)
    * - 11
      - ``early_sack_shutdown``
      - client packets with a SACK or SHUTDOWN for a PENDING record
@@ -866,11 +867,14 @@ The hold buffer has 256 words of one beat. 96 words are kept for generated packe
 and held packets do not occupy them. Generated packets may use any free word. The
 cookie engine takes the generated space a reply needs (2 words for an INIT-ACK, 1 for
 an INIT, COOKIE-ACK or SHUTDOWN-COMPLETE) when it accepts the request that will cause
-it, so a generated packet is not dropped once its request is accepted. A packet to
-be held must fit in the held share's free words and find a free entry among the 16
-held-packet descriptors, or it is dropped as ``hold_full``. The held-record list has
-16 entries, one per record with held packets. Sixteen held packets cover the normal
-case, since a client in the COOKIE-ECHOED state sends nothing beyond the chunks
+it, so a generated packet is not dropped once its request is accepted, and up to 96
+one-word replies can wait. The held share is kept as 20 blocks of 8 words. A packet to
+be held starts on a free block and must fit in the free blocks that follow it, and it
+must find a free entry among the 16 held-packet descriptors, or it is dropped as
+``hold_full``. The descriptors of one record are chained in arrival order, so up to 16
+records can hold packets, and each record's packets are released once its
+COOKIE-ECHO has left ``m_axis``, whatever other records do. Sixteen held packets cover
+the normal case, since a client in the COOKIE-ECHOED state sends nothing beyond the chunks
 bundled with its COOKIE-ECHO until the COOKIE-ACK arrives (RFC 9260, section 5.1),
 so a record holds one packet unless the client retransmits.
 
@@ -916,7 +920,7 @@ Where requests meet
        and the old packets are discarded. A record that went back to
        PENDING (a retransmitted COOKIE-ECHO) keeps its packets waiting.
    * - a packet looked up while its record's last held packet leaves
-     - A record leaves the held-record list only after its last held packet has left
+     - A record keeps its held-packet chain until its last held packet has left
        ``m_axis``. A lookup that still finds the entry holds its packet, and one that
        does not forwards it, so the order within the record is kept either way.
    * - generated and forwarded packets with one tuser value

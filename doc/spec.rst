@@ -68,7 +68,7 @@ instead. The output stage picks between the two stores one packet at a time.
      - 8,000
    * - ``hold_buffer``
      - ``u_hold``
-     - held and generated packets, side CRC engine, held-record list, release
+     - held and generated packets, side CRC engine, held-packet chains per record, release
      - 4,000
    * - ``reg_port``
      - ``u_regs``
@@ -247,12 +247,17 @@ OPEN only through the commit unit.
 6. **Held packets.** Client packets for a PENDING record, and later ones for a record
    with packets still held, go to the hold buffer, except SACK and SHUTDOWN (which
    need the offset and are dropped before ECHOED) and ABORT and SHUTDOWN-COMPLETE
-   (which free the record). The held-record list marks a record ready when the
-   COOKIE-ECHO that its server INIT-ACK became has left ``m_axis``. Its packets are
-   then released in arrival order, each with S from a fresh release read and a new
-   CRC from the side engine. A release read that finds the record PENDING again
-   leaves the packets waiting, and one that finds it FREE or with another tag_check
-   discards them. Generated packets leave ahead of held ones still waiting.
+   (which free the record). The held packets of one record form a chain in arrival
+   order, and only the oldest of each chain can leave, so records wait apart from
+   each other. A record is ready when the COOKIE-ECHO that its server INIT-ACK became
+   has left ``m_axis``. Its packets are then released in arrival order, each with S
+   from a fresh release read and a new CRC from the side engine, whatever other
+   records do. The oldest packets of records that are not ready are polled in turn,
+   one release read every 8 cycles. A release read that finds the record PENDING
+   again leaves the packets waiting, and one that finds it FREE or with another
+   tag_check discards them. A bundled COOKIE-ECHO's copy whose cookie fails belongs
+   to no record and is dropped without a release read. Generated packets leave ahead
+   of held ones still waiting.
 7. **Teardown.** SHUTDOWN-COMPLETE or ABORT, in either direction, frees the record
    after the packet is forwarded. A server SHUTDOWN-ACK whose tag matches no record is
    answered with a SHUTDOWN-COMPLETE carrying the received tag with the T bit set, at
@@ -543,17 +548,24 @@ setup and hold. Each sits behind a wrapper (``sram_128x64``, ``sram_256x128``).
 
 The hold buffer's port is shared. Held packets arrive from the pipeline at up to one
 beat per cycle and cannot wait, so their writes go first, then generated writes, and
-reads for the output take the remaining cycles. Held packets stop at the 160 words
-of their share or at 16 packets, whichever comes first, so a read waits at most 160
-cycles. A packet read from the hold buffer
-can show gaps in ``m_axis_tvalid``.
+reads for the output take the remaining cycles. The held share is kept as 20 blocks
+of 8 words. A held packet starts on a free block and runs on into the following
+blocks while they are free, and it gives its blocks back when it leaves or is
+discarded, so records released out of order leave no space behind. Held packets stop
+when no block is free or at 16 packets, so a read waits at most 160 cycles. A packet
+read from the hold buffer can show gaps in ``m_axis_tvalid``.
 
 The generated share is sized for the longest wait a generated packet has at the
 output, one egress packet of 288 beats, at the highest rates at which replies can be
 accepted: 2 words per 12 cycles for INIT-ACKs, 1 per 12 for INITs and COOKIE-ACKs, and
 1 per 16 for SHUTDOWN-COMPLETEs. That is 288 x (2/12 + 1/12 + 1/16) = 90 words, so 96
 words are kept. Space is taken when a request is accepted, so a request that finds
-the share full is dropped and counted, and an accepted reply is not lost.
+the share full is dropped and counted, and an accepted reply is not lost. Generated
+packets follow each other in the share, and each word has its own end and last-word
+flags in flip-flops, so a share of one-word packets holds 96 of them. The side CRC of
+the first 8 waiting packets is kept in a queue. A packet whose CRC found the queue
+full is read once more through the side CRC engine before it leaves, which happens
+only while the output has been held back.
 
 The sizing parameter is ``NUM_BANKS``, 6 to 9 (768 to 1,152 records, 12 to 18 table
 macros), and we set it to 6, which gives 768 records in 12 table macros. The rule

@@ -1,4 +1,4 @@
-// Held client packets and generated packets in one single-port memory, with ordered release.
+// Held client packets and generated packets in one single-port memory, released per record.
 module hold_buffer
   import kscp_pkg::*;
 #(
@@ -54,25 +54,28 @@ module hold_buffer
   output logic [EV_COUNT-1:0]     cnt_evt
 );
 
-  localparam int unsigned GEN_WORDS   = 96;   // generated share, words 0..95
-  localparam int unsigned HELD_WORDS  = 160;  // held share, words 96..255
-  localparam int unsigned HELD_DESC   = 16;
-  localparam int unsigned GEN_DESC    = 8;
-  localparam int unsigned OUT_DEPTH   = 3;
-  localparam int unsigned POLL_CYCLES = 8;
+  localparam int unsigned GEN_WORDS     = 96;   // generated share, words 0..95
+  localparam int unsigned HELD_WORDS    = 160;  // held share, words 96..255
+  localparam int unsigned HELD_BLOCKS   = 20;   // 8 words each
+  localparam int unsigned HELD_DESC     = 16;
+  localparam int unsigned GEN_CRC_DEPTH = 8;
+  localparam int unsigned VERDICT_SLOTS = 8;
+  localparam int unsigned OUT_DEPTH     = 3;
+  localparam int unsigned POLL_CYCLES   = 8;
 
-  typedef enum logic [1:0] {
-    JOB_NONE  = 2'd0,
-    JOB_GEN   = 2'd1,                          // generated packet to the output
-    JOB_CHECK = 2'd2,                          // held packet through the side checksum
-    JOB_SEND  = 2'd3                           // held packet to the output
+  typedef enum logic [2:0] {
+    JOB_NONE      = 3'd0,
+    JOB_GEN       = 3'd1,                      // generated packet to the output
+    JOB_CHECK     = 3'd2,                      // held packet through the side checksum
+    JOB_SEND      = 3'd3,                      // held packet to the output
+    JOB_GEN_CHECK = 3'd4                       // generated packet through the side checksum
   } job_e;
 
   typedef enum logic [2:0] {
     REL_IDLE  = 3'd0,
     REL_ASK   = 3'd1,
     REL_WAIT  = 3'd2,
-    REL_PAUSE = 3'd3,
+    REL_DROP  = 3'd3,
     REL_CHECK = 3'd4,
     REL_SUM   = 3'd5,
     REL_SEND  = 3'd6
@@ -80,12 +83,6 @@ module hold_buffer
 
   function automatic logic [7:0] held_next(input logic [7:0] position);
     return position == 8'(HELD_WORDS - 1) ? 8'd0 : position + 8'd1;
-  endfunction
-
-  function automatic logic [7:0] held_add(input logic [7:0] position, input logic [8:0] count);
-    logic [8:0] sum;
-    sum = {1'b0, position} + count;
-    return sum >= 9'(HELD_WORDS) ? 8'(sum - 9'(HELD_WORDS)) : sum[7:0];
   endfunction
 
   function automatic logic [1:0] out_next(input logic [1:0] position);
@@ -109,78 +106,124 @@ module hold_buffer
     return keep;
   endfunction
 
+  // position of the lowest set bit, 0 if none
+  function automatic logic [4:0] lowest_one(input logic [31:0] bits);
+    logic [4:0] position;
+    position = 5'd0;
+    for (int b = 31; b >= 0; b--) if (bits[b]) position = 5'(b);
+    return position;
+  endfunction
+
   logic rst_q;
 
   always_ff @(posedge clk) rst_q <= rst;
 
   // DECLARATIONS
   // held space and the packet being received
-  logic [7:0]              alloc_ptr_q;
-  logic [8:0]              held_used_q;
-  logic [7:0]              pkt_start_q;
+  logic [HELD_BLOCKS-1:0]  block_live_q;       // blocks of held descriptors
+  logic [HELD_BLOCKS-1:0]  pkt_blocks_q;       // blocks of the packet being received
+  logic [7:0]              pkt_word_q;
+  logic [4:0]              pkt_block_q;
   logic [8:0]              pkt_beats_q;
-  logic [8:0]              pkt_alloc_q;
   logic                    pkt_over_q;
+  logic                    pkt_next_taken_q;   // the next beat would enter a block in use
   logic                    pkt_open_q;
   logic [31:0]             pkt_tag_q;
   logic [HOLD_ID_BITS-1:0] pkt_id_q;
   logic                    pkt_cleared_q;
   logic                    pkt_await_q;
-  logic                    in_room;
+  logic                    free_block_any;
+  logic [HELD_BLOCKS-1:0]  free_blocks;
+  logic [4:0]              free_block;
+  logic [7:0]              in_word;
+  logic [4:0]              in_block;
+  logic [7:0]              next_word;
   logic                    in_over;
   logic                    in_alloc;
-  logic [7:0]              in_start;
+  logic [4:0]              in_start_block;
   logic [8:0]              in_beats;
-  logic [8:0]              in_alloc_total;
+  logic [HELD_BLOCKS-1:0]  in_blocks;
   logic                    in_close;
   logic                    in_commit;
   logic                    in_lost;
+  logic                    in_copy_closes;
   logic [HOLD_ID_BITS-1:0] in_id;
   logic [31:0]             in_tag_now;
   logic                    in_cleared_now;
   logic                    in_await_now;
   logic [255:0]            in_stored;
+  logic                    release_q;
+  logic [4:0]              release_block_q;
+  logic [4:0]              release_count_q;
+  logic [HELD_BLOCKS-1:0]  released_blocks;
 
-  // held descriptors
+  // held descriptors, chained per record
   logic [HOLD_ID_BITS-1:0] hd_id_q      [HELD_DESC];
   logic [31:0]             hd_tag_q     [HELD_DESC];
-  logic [7:0]              hd_start_q   [HELD_DESC];
+  logic [4:0]              hd_block_q   [HELD_DESC];
   logic [8:0]              hd_beats_q   [HELD_DESC];
   logic [2:0]              hd_words_q   [HELD_DESC];
-  logic                    hd_await_q   [HELD_DESC];
-  logic                    hd_failed_q  [HELD_DESC];
-  logic                    hd_cleared_q [HELD_DESC];
-  logic                    hd_valid_q   [HELD_DESC];
-  logic [3:0]              hd_head_q;
-  logic [3:0]              hd_tail_q;
-  logic [4:0]              hd_count_q;
-  logic                    head_valid;
-  logic                    head_pop;
-  logic                    early_valid_q;
-  logic [HOLD_ID_BITS-1:0] early_id_q;
-  logic                    early_ok_q;
-  logic                    bundle_matched;
+  logic [3:0]              hd_next_q    [HELD_DESC];   // next packet of the record
+  logic [HELD_DESC-1:0]    hd_valid_q;
+  logic [HELD_DESC-1:0]    hd_await_q;
+  logic [HELD_DESC-1:0]    hd_failed_q;
+  logic [HELD_DESC-1:0]    hd_cleared_q;
+  logic [HELD_DESC-1:0]    hd_linked_q;                 // hd_next_q is valid
+  logic [HELD_DESC-1:0]    hd_blocked_q;                // an older packet of the record waits
+  logic                    slot_any;
+  logic [HELD_DESC-1:0]    free_descs;
+  logic [3:0]              slot;
+  logic [HELD_DESC-1:0]    tail_hit;
+  logic                    tail_any;
+  logic [3:0]              tail;
+  logic                    held_pop;
+
+  // bundled COOKIE-ECHO verdicts that have not met their copy
+  logic [VERDICT_SLOTS-1:0] vt_valid_q;
+  logic [VERDICT_SLOTS-1:0] vt_refused_q;              // copy refused, verdict awaited
+  logic [VERDICT_SLOTS-1:0] vt_ok_q;
+  logic [HOLD_ID_BITS-1:0]  vt_id_q [VERDICT_SLOTS];
+  logic [VERDICT_SLOTS-1:0] vt_close_hit;
+  logic [VERDICT_SLOTS-1:0] vt_bundle_hit;
+  logic                     vt_close_ok;
+  logic                     bundle_to_desc;
+  logic                     bundle_to_copy;
+  logic                     copy_verdict_known;
+  logic                     copy_verdict_ok;
+  logic                     keep_verdict;
+  logic                     keep_refusal;
+  logic                     refusal_stored;
+  logic [VERDICT_SLOTS-1:0] free_slots;
+  logic [VERDICT_SLOTS-1:0] free_slots_reversed;
+  logic [2:0]               verdict_slot;
+  logic [2:0]               refusal_slot;
+  logic [1:0]               hold_full_now;
+  logic [2:0]               hold_full_sum;
+  logic [1:0]               hold_full_due_q;
 
   // generated packets
-  logic [6:0]              gd_start_q [GEN_DESC];
-  logic [5:0]              gd_beats_q [GEN_DESC];
-  logic [2:0]              gd_words_q [GEN_DESC];
-  logic [31:0]             gd_crc_q   [GEN_DESC];
-  logic [2:0]              gd_head_q;
-  logic [2:0]              gd_tail_q;
-  logic [3:0]              gd_count_q;
-  logic [3:0]              gd_pending_q;       // closed, checksum not yet back
   logic [6:0]              gen_wp_q;
+  logic [6:0]              gen_rp_q;
   logic [6:0]              gen_used_q;
+  logic [6:0]              gen_done_q;         // packets with their checksum back, not yet read
   logic                    gen_open_q;
-  logic [6:0]              gen_start_q;
-  logic [5:0]              gen_beats_q;
+  logic [GEN_WORDS-1:0]    gw_last_q;          // word ends its packet
+  logic [GEN_WORDS-1:0]    gw_kept_q;          // packet starting here has its checksum kept
+  logic [2:0]              gw_words_q [GEN_WORDS];
+  logic [31:0]             gcrc_q [GEN_CRC_DEPTH];
+  logic [2:0]              gcrc_head_q;
+  logic [2:0]              gcrc_tail_q;
+  logic [3:0]              gcrc_count_q;
+  logic [31:0]             gen_check_crc_q;
+  logic                    gen_check_valid_q;
+  logic                    gen_check_busy_q;
+  logic                    gen_head_kept;
+  logic                    gen_check_want;
+  logic                    gen_check_start;
   logic                    gen_grant;
-  logic                    gen_desc_room;
-  logic                    gen_desc_push;
   logic                    gen_pop;
-  logic [6:0]              gen_start_now;
-  logic [5:0]              gen_beats_now;
+  logic                    gen_write_done;
+  logic                    gen_check_done;
   logic [255:0]            gen_stored;
 
   // read jobs and memory arbitration
@@ -188,6 +231,9 @@ module hold_buffer
   logic [7:0]              job_addr_q;
   logic [8:0]              job_left_q;
   logic [8:0]              job_index_q;
+  logic                    job_kept_q;
+  logic                    job_of_gen;
+  logic                    job_last_read;
   logic                    job_idle;
   logic                    job_done;
   logic                    job_to_output;
@@ -197,10 +243,19 @@ module hold_buffer
 
   // release control
   rel_e                    rel_q;
+  logic [3:0]              sel_q;
+  logic [3:0]              turn_q;
   logic [3:0]              pause_q;
   logic [31:0]             server_tag_q;
   logic [31:0]             check_crc_q;
   logic                    check_crc_valid_q;
+  logic [HELD_DESC-1:0]    eligible;
+  logic [HELD_DESC-1:0]    drop_mask;
+  logic [HELD_DESC-1:0]    ready_mask;
+  logic [HELD_DESC-1:0]    poll_mask;
+  logic [HELD_DESC-1:0]    pick_mask;
+  logic [HELD_DESC-1:0]    pick_upper;
+  logic [3:0]              pick;
   logic                    held_discard;
   logic                    check_start;
   logic                    send_start;
@@ -216,6 +271,7 @@ module hold_buffer
   logic [31:0]             crc_out;
   logic                    crc_out_match;
   logic [CRC_LATENCY-1:0]  crc_owner_gen_q;
+  logic [CRC_LATENCY-1:0]  crc_owner_gen_check_q;
   logic                    check_done;
 
   // memory and read return
@@ -229,10 +285,12 @@ module hold_buffer
   job_e                    ret_job_q   [2];
   logic                    ret_first_q [2];
   logic                    ret_last_q  [2];
+  logic [2:0]              ret_words_q [2];
   logic                    ret_now;
   job_e                    ret_job;
   logic                    ret_first;
   logic                    ret_last;
+  logic [2:0]              ret_words;
   logic [255:0]            ret_data;
   logic [16:0]             ret_user;
   logic [16:0]             ret_user_q;
@@ -253,21 +311,34 @@ module hold_buffer
   logic [2:0]              out_new_words;
 
   // HELD PACKET INTAKE
-  // Held beats cannot wait, so each is written in its arrival cycle. The packet's tuser
+  // Held beats cannot wait, so each is written in its arrival cycle. A packet starts on a
+  // free block of 8 words and runs on into the blocks after it while they are free. Whether
+  // the next beat's block is free is found one beat ahead, while blocks can only be given
+  // back, so at worst a packet is refused for a block freed in between. The packet's tuser
   // travels in its checksum field, which the side checksum takes as zero.
-  assign in_room = held_used_q != 9'(HELD_WORDS);
-  assign in_over = (!in_beat.first && pkt_over_q) || !in_room;
+  assign free_blocks = ~block_live_q;
+  assign free_block_any = free_blocks != '0;
+  assign free_block = lowest_one(32'(free_blocks));
+  assign in_word = in_beat.first ? {free_block, 3'd0} : held_next(pkt_word_q);
+  assign in_block = in_word[7:3];
+  assign in_over = in_beat.first ? !free_block_any : (pkt_over_q || pkt_next_taken_q);
+  assign next_word = held_next(in_word);
   assign in_alloc = in_valid && !in_over;
-  assign in_start = in_beat.first ? alloc_ptr_q : pkt_start_q;
+  assign in_start_block = in_beat.first ? free_block : pkt_block_q;
   assign in_beats = in_beat.first ? 9'd1 : pkt_beats_q + 9'd1;
-  assign in_alloc_total = (in_beat.first ? 9'd0 : pkt_alloc_q) + 9'(in_alloc);
   assign in_close = in_valid && in_beat.last;
-  assign in_commit = in_close && in_keep && !in_over && hd_count_q != 5'(HELD_DESC);
+  assign in_commit = in_close && in_keep && !in_over && slot_any;
   assign in_lost = in_close && in_keep && !in_commit;
   assign in_id = in_beat.first ? in_hold_id : pkt_id_q;
   assign in_tag_now = in_beat.first ? in_tag : pkt_tag_q;
   assign in_cleared_now = in_beat.first ? in_cleared : pkt_cleared_q;
   assign in_await_now = in_beat.first ? in_await : pkt_await_q;
+  assign in_copy_closes = in_close && in_keep && in_await_now;
+
+  always_comb begin
+    in_blocks = in_beat.first ? '0 : pkt_blocks_q;
+    if (in_alloc && in_word[2:0] == 3'd0) in_blocks[in_block] = 1'b1;
+  end
 
   always_comb begin
     in_stored = in_beat.data;
@@ -276,21 +347,26 @@ module hold_buffer
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      pkt_open_q  <= 1'b0;
-      pkt_over_q  <= 1'b0;
-      pkt_beats_q <= 9'd0;
-      pkt_alloc_q <= 9'd0;
+      pkt_open_q   <= 1'b0;
+      pkt_over_q   <= 1'b0;
+      pkt_beats_q  <= 9'd0;
+      pkt_blocks_q <= '0;
     end else if (in_valid) begin
-      pkt_open_q  <= !in_beat.last;
-      pkt_over_q  <= in_over;
-      pkt_beats_q <= in_beats;
-      pkt_alloc_q <= in_alloc_total;
+      pkt_open_q   <= !in_beat.last;
+      pkt_over_q   <= in_over;
+      pkt_beats_q  <= in_beats;
+      pkt_blocks_q <= in_blocks;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (in_valid) pkt_next_taken_q <= next_word[2:0] == 3'd0 && (block_live_q[next_word[7:3]] || in_blocks[next_word[7:3]]);
+  end
+
+  always_ff @(posedge clk) begin
     if (in_valid) begin
-      pkt_start_q <= in_start;
+      pkt_word_q  <= in_word;
+      pkt_block_q <= in_start_block;
       pkt_id_q    <= in_id;
       pkt_tag_q   <= in_tag_now;
       pkt_await_q <= in_await_now;
@@ -300,105 +376,184 @@ module hold_buffer
   end
 
   // HELD SPACE
-  // A dropped packet gives back its slots at once, and the next packet overwrites them.
+  // A dropped packet never marks its blocks, and the next packet overwrites them. A
+  // packet that leaves gives its blocks back one cycle later.
+  always_comb begin
+    logic [5:0] offset;
+    for (int b = 0; b < HELD_BLOCKS; b++) begin
+      offset = 5'(b) >= release_block_q ? 6'(5'(b) - release_block_q)
+                                        : 6'(b) + 6'(HELD_BLOCKS) - 6'(release_block_q);
+      released_blocks[b] = release_q && offset < 6'(release_count_q);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      alloc_ptr_q <= 8'd0;
-      held_used_q <= 9'd0;
+      block_live_q <= '0;
+      release_q    <= 1'b0;
     end else begin
-      if (in_close && !in_commit) alloc_ptr_q <= in_start;
-      else if (in_alloc) alloc_ptr_q <= held_next(alloc_ptr_q);
-      held_used_q <= held_used_q
-                     + 9'(in_alloc)
-                     - ((in_close && !in_commit) ? in_alloc_total : 9'd0)
-                     - (head_pop ? hd_beats_q[hd_head_q] : 9'd0);
+      block_live_q <= (block_live_q & ~released_blocks) | (in_commit ? in_blocks : '0);
+      release_q    <= held_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_pop) begin
+      release_block_q <= hd_block_q[sel_q];
+      release_count_q <= 5'((hd_beats_q[sel_q] + 9'd7) >> 3);
     end
   end
 
   // HELD DESCRIPTORS
-  assign head_valid = hd_count_q != 5'd0;
+  // Each record's packets form a chain in arrival order, and only the oldest of a chain
+  // can be released. A new packet joins behind the newest one with its index.
+  assign free_descs = ~hd_valid_q;
+  assign slot_any = free_descs != '0;
+  assign slot = 4'(lowest_one(32'(free_descs)));
 
-  // A COOKIE-ECHO refused at once can be answered before its packet closes here.
   always_comb begin
-    bundle_matched = 1'b0;
     for (int d = 0; d < HELD_DESC; d++) begin
-      if (hd_valid_q[d] && hd_await_q[d] && hd_id_q[d] == bundle_hold_id) bundle_matched = 1'b1;
+      tail_hit[d] = hd_valid_q[d] && !hd_linked_q[d] && hd_tag_q[d][10:0] == in_tag_now[10:0]
+                    && !(held_pop && sel_q == 4'(d));
     end
-    if (in_close && in_await_now && in_id == bundle_hold_id) bundle_matched = 1'b1;
   end
+
+  assign tail_any = tail_hit != '0;
+  assign tail = 4'(lowest_one(32'(tail_hit)));
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      hd_head_q     <= 4'd0;
-      hd_tail_q     <= 4'd0;
-      hd_count_q    <= 5'd0;
-      early_valid_q <= 1'b0;
-      for (int d = 0; d < HELD_DESC; d++) hd_valid_q[d] <= 1'b0;
+      hd_valid_q   <= '0;
+      hd_await_q   <= '0;
+      hd_failed_q  <= '0;
+      hd_cleared_q <= '0;
+      hd_linked_q  <= '0;
+      hd_blocked_q <= '0;
     end else begin
-      if (in_commit) hd_tail_q <= hd_tail_q + 4'd1;
-      if (head_pop) hd_head_q <= hd_head_q + 4'd1;
-      hd_count_q   <= hd_count_q + 5'(in_commit) - 5'(head_pop);
-      if (head_pop) hd_valid_q[hd_head_q] <= 1'b0;
-      if (in_commit) hd_valid_q[hd_tail_q] <= 1'b1;
-      if (bundle_valid && !bundle_matched) begin
-        early_valid_q <= 1'b1;
-      end else if (in_commit && in_await_now && early_valid_q && early_id_q == in_id) begin
-        early_valid_q <= 1'b0;
+      for (int d = 0; d < HELD_DESC; d++) begin
+        if (bundle_valid && hd_valid_q[d] && hd_await_q[d] && hd_id_q[d] == bundle_hold_id) begin
+          hd_await_q[d]  <= 1'b0;
+          hd_failed_q[d] <= !bundle_ok;
+        end
+      end
+      if (rel_q == REL_WAIT && rel_done && rel_state == ST_PENDING) hd_cleared_q[sel_q] <= 1'b0;
+      for (int d = 0; d < HELD_DESC; d++) begin
+        if (echo_left_valid && hd_valid_q[d] && hd_tag_q[d][10:0] == echo_left_index) hd_cleared_q[d] <= 1'b1;
+      end
+      if (held_pop) begin
+        hd_valid_q[sel_q] <= 1'b0;
+        if (hd_linked_q[sel_q]) hd_blocked_q[hd_next_q[sel_q]] <= 1'b0;
+      end
+      if (in_commit) begin
+        hd_valid_q[slot]   <= 1'b1;
+        hd_cleared_q[slot] <= in_cleared_now || (echo_left_valid && echo_left_index == in_tag_now[10:0]);
+        hd_linked_q[slot]  <= 1'b0;
+        hd_blocked_q[slot] <= tail_any;
+        hd_await_q[slot]   <= in_await_now && !copy_verdict_known;
+        hd_failed_q[slot]  <= in_await_now && copy_verdict_known && !copy_verdict_ok;
+        if (tail_any) hd_linked_q[tail] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bundle_valid && !bundle_matched) begin
-      early_id_q <= bundle_hold_id;
-      early_ok_q <= bundle_ok;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < HELD_DESC; d++) begin
-      if (bundle_valid && hd_valid_q[d] && hd_await_q[d] && hd_id_q[d] == bundle_hold_id) begin
-        hd_await_q[d]  <= 1'b0;
-        hd_failed_q[d] <= !bundle_ok;
-      end
-      if (echo_left_valid && hd_valid_q[d] && hd_tag_q[d][10:0] == echo_left_index) hd_cleared_q[d] <= 1'b1;
-    end
     if (in_commit) begin
-      hd_id_q[hd_tail_q]      <= in_id;
-      hd_tag_q[hd_tail_q]     <= in_tag_now;
-      hd_start_q[hd_tail_q]   <= in_start;
-      hd_beats_q[hd_tail_q]   <= in_beats;
-      hd_words_q[hd_tail_q]   <= last_word_of(in_beat.keep);
-      hd_cleared_q[hd_tail_q] <= in_cleared_now || (echo_left_valid && echo_left_index == in_tag_now[10:0]);
-      hd_await_q[hd_tail_q]   <= 1'b0;
-      hd_failed_q[hd_tail_q]  <= 1'b0;
-      if (in_await_now) begin
-        if (bundle_valid && bundle_hold_id == in_id) hd_failed_q[hd_tail_q] <= !bundle_ok;
-        else if (early_valid_q && early_id_q == in_id) hd_failed_q[hd_tail_q] <= !early_ok_q;
-        else hd_await_q[hd_tail_q] <= 1'b1;
-      end
+      hd_id_q[slot]    <= in_id;
+      hd_tag_q[slot]   <= in_tag_now;
+      hd_block_q[slot] <= in_start_block;
+      hd_beats_q[slot] <= in_beats;
+      hd_words_q[slot] <= last_word_of(in_beat.keep);
+      if (tail_any) hd_next_q[tail] <= slot;
     end
   end
 
+  // HELD-RECORD QUERY
+  // A bundled COOKIE-ECHO's copy belongs to a record only once its cookie has passed.
   always_comb begin
-    hq_match = pkt_open_q && pkt_tag_q[10:0] == hq_index;
+    hq_match = pkt_open_q && !pkt_await_q && pkt_tag_q[10:0] == hq_index;
     for (int d = 0; d < HELD_DESC; d++) begin
-      if (hd_valid_q[d] && hd_tag_q[d][10:0] == hq_index) hq_match = 1'b1;
+      if (hd_valid_q[d] && !hd_await_q[d] && !hd_failed_q[d] && hd_tag_q[d][10:0] == hq_index) hq_match = 1'b1;
     end
+  end
+
+  // BUNDLED VERDICTS
+  // A verdict can come before its copy closes here (a COOKIE-ECHO refused at arrival), or
+  // after a refused copy was dropped. Either waits in a slot for the other, so that every
+  // verdict meets its own copy and a refused copy is counted only if its cookie passed.
+  always_comb begin
+    bundle_to_desc = 1'b0;
+    for (int d = 0; d < HELD_DESC; d++) begin
+      if (hd_valid_q[d] && hd_await_q[d] && hd_id_q[d] == bundle_hold_id) bundle_to_desc = 1'b1;
+    end
+    bundle_to_copy = in_copy_closes && in_id == bundle_hold_id;
+    vt_close_ok = 1'b0;
+    for (int v = 0; v < VERDICT_SLOTS; v++) begin
+      vt_close_hit[v] = in_copy_closes && vt_valid_q[v] && !vt_refused_q[v] && vt_id_q[v] == in_id;
+      vt_bundle_hit[v] = bundle_valid && vt_valid_q[v] && vt_refused_q[v] && vt_id_q[v] == bundle_hold_id;
+      if (vt_close_hit[v]) vt_close_ok = vt_ok_q[v];
+    end
+  end
+
+  assign copy_verdict_known = (bundle_valid && bundle_to_copy) || vt_close_hit != '0;
+  assign copy_verdict_ok = (bundle_valid && bundle_to_copy) ? bundle_ok : vt_close_ok;
+  assign keep_verdict = bundle_valid && !bundle_to_desc && !bundle_to_copy && vt_bundle_hit == '0;
+  assign keep_refusal = in_copy_closes && !in_commit && !copy_verdict_known;
+  assign free_slots = ~vt_valid_q;
+
+  always_comb
+    for (int v = 0; v < VERDICT_SLOTS; v++) free_slots_reversed[v] = free_slots[VERDICT_SLOTS - 1 - v];
+
+  assign verdict_slot = 3'(lowest_one(32'(free_slots)));
+  assign refusal_slot = 3'(VERDICT_SLOTS - 1) - 3'(lowest_one(32'(free_slots_reversed)));
+  assign refusal_stored = keep_refusal && vt_valid_q != '1 && !(keep_verdict && verdict_slot == refusal_slot);
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      vt_valid_q <= '0;
+    end else begin
+      vt_valid_q <= vt_valid_q & ~vt_close_hit & ~vt_bundle_hit;
+      if (keep_verdict && vt_valid_q != '1) vt_valid_q[verdict_slot] <= 1'b1;
+      if (refusal_stored) vt_valid_q[refusal_slot] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep_verdict) begin
+      vt_id_q[verdict_slot]      <= bundle_hold_id;
+      vt_ok_q[verdict_slot]      <= bundle_ok;
+      vt_refused_q[verdict_slot] <= 1'b0;
+    end
+    if (refusal_stored) begin
+      vt_id_q[refusal_slot]      <= in_id;
+      vt_refused_q[refusal_slot] <= 1'b1;
+    end
+  end
+
+  // hold_full: a refused packet, but a refused copy only once its cookie has passed
+  assign hold_full_now = 2'(in_lost && (!in_await_now || (copy_verdict_known && copy_verdict_ok)
+                                        || (keep_refusal && !refusal_stored)))
+                       + 2'(vt_bundle_hit != '0 && bundle_ok);
+
+  // two in one cycle are counted in turn
+  assign hold_full_sum = 3'(hold_full_now) + 3'(hold_full_due_q);
+
+  always_ff @(posedge clk) begin
+    if (rst_q) hold_full_due_q <= 2'd0;
+    else if (hold_full_sum != 3'd0) hold_full_due_q <= 2'(hold_full_sum - 3'd1);
   end
 
   // MEMORY ARBITRATION
   // One access a cycle. Held writes come first because ingress never waits, then generated
   // writes, then reads.
-  assign gen_ready = !in_valid && gen_used_q != 7'(GEN_WORDS) && (gen_open_q || !crc_busy_check) && gen_desc_room;
+  assign gen_ready = !in_valid && gen_used_q != 7'(GEN_WORDS) && (gen_open_q || !crc_busy_check);
   assign gen_grant = gen_valid && gen_ready;
   assign read_grant = read_want && !in_alloc && !gen_grant;
 
   // GENERATED PACKETS
-  assign gen_desc_room = gd_count_q + gd_pending_q < 4'(GEN_DESC);
-  assign gen_start_now = gen_beat.first ? gen_wp_q : gen_start_q;
-  assign gen_beats_now = gen_beat.first ? 6'd1 : gen_beats_q + 6'd1;
-
+  // Packets follow each other in the generated share, and each word keeps its own end
+  // and last-word flags. The first GEN_CRC_DEPTH checksums wait in a queue. A packet whose
+  // checksum found the queue full is read once more through the side checksum before it
+  // leaves, so that generated packets stop only for lack of words.
   always_comb begin
     gen_stored = gen_beat.data;
     if (gen_beat.first) gen_stored[95:64] = {15'd0, gen_beat.user};
@@ -421,19 +576,20 @@ module hold_buffer
 
   always_ff @(posedge clk) begin
     if (gen_grant) begin
-      gen_start_q <= gen_start_now;
-      gen_beats_q <= gen_beats_now;
+      gw_last_q[gen_wp_q]  <= gen_beat.last;
+      gw_words_q[gen_wp_q] <= last_word_of(gen_beat.keep);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_q) gen_used_q <= 7'd0;
-    else gen_used_q <= gen_used_q + 7'(gen_grant) - (gen_pop ? 7'(gd_beats_q[gd_head_q]) : 7'd0);
+    else gen_used_q <= gen_used_q + 7'(gen_grant) - 7'(ret_now && ret_job == JOB_GEN);
   end
 
   // SIDE CHECKSUM
-  // The engine serves generated packets as they are written and held packets in a first
-  // read pass with the server's tag in place; results return in packet order.
+  // The engine serves generated packets as they are written, and held packets (and
+  // generated ones whose checksum was not kept) in a read pass, held ones with the
+  // server's tag in place. Results return in packet order.
   crc32c_engine u_crc (
     .clk       (clk),
     .rst       (rst_q),
@@ -448,20 +604,27 @@ module hold_buffer
   );
 
   always_ff @(posedge clk) begin
-    if (rst_q) crc_owner_gen_q <= '0;
-    else crc_owner_gen_q <= {crc_owner_gen_q[CRC_LATENCY-2:0], gen_grant && gen_beat.last};
+    if (rst_q) begin
+      crc_owner_gen_q       <= '0;
+      crc_owner_gen_check_q <= '0;
+    end else begin
+      crc_owner_gen_q       <= {crc_owner_gen_q[CRC_LATENCY-2:0], gen_grant && gen_beat.last};
+      crc_owner_gen_check_q <= {crc_owner_gen_check_q[CRC_LATENCY-2:0],
+                                ret_now && ret_last && ret_job == JOB_GEN_CHECK};
+    end
   end
 
-  assign gen_desc_push = crc_out_valid && crc_owner_gen_q[CRC_LATENCY-1];
-  assign check_done = crc_out_valid && !crc_owner_gen_q[CRC_LATENCY-1];
+  assign gen_write_done = crc_out_valid && crc_owner_gen_q[CRC_LATENCY-1];
+  assign gen_check_done = crc_out_valid && crc_owner_gen_check_q[CRC_LATENCY-1];
+  assign check_done = crc_out_valid && !crc_owner_gen_q[CRC_LATENCY-1] && !crc_owner_gen_check_q[CRC_LATENCY-1];
 
   always_comb begin
-    if (ret_now && ret_job == JOB_CHECK) begin
+    if (ret_now && (ret_job == JOB_CHECK || ret_job == JOB_GEN_CHECK)) begin
       crc_in_valid = 1'b1;
       crc_in_first = ret_first;
       crc_in_last  = ret_last;
       crc_in_data  = ret_data;
-      crc_in_keep  = ret_last ? keep_of(hd_words_q[hd_head_q]) : 32'hFFFF_FFFF;
+      crc_in_keep  = ret_last ? keep_of(ret_words) : 32'hFFFF_FFFF;
     end else begin
       crc_in_valid = gen_grant;
       crc_in_first = gen_beat.first;
@@ -471,80 +634,113 @@ module hold_buffer
     end
   end
 
+  // each packet's first word waits in a short line for its checksum
+  logic [6:0] gen_line_start_q [CRC_LATENCY];
+  logic [6:0] gen_start_q;
+
+  always_ff @(posedge clk) begin
+    if (gen_grant && gen_beat.first) gen_start_q <= gen_wp_q;
+    gen_line_start_q[0] <= gen_beat.first ? gen_wp_q : gen_start_q;
+    for (int i = 1; i < CRC_LATENCY; i++) gen_line_start_q[i] <= gen_line_start_q[i-1];
+  end
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      gd_tail_q    <= 3'd0;
-      gd_head_q    <= 3'd0;
-      gd_count_q   <= 4'd0;
-      gd_pending_q <= 4'd0;
+      gcrc_tail_q  <= 3'd0;
+      gcrc_head_q  <= 3'd0;
+      gcrc_count_q <= 4'd0;
+      gen_done_q   <= 7'd0;
     end else begin
-      if (gen_desc_push) gd_tail_q <= gd_tail_q + 3'd1;
-      if (gen_pop) gd_head_q <= gd_head_q + 3'd1;
-      gd_count_q   <= gd_count_q + 4'(gen_desc_push) - 4'(gen_pop);
-      gd_pending_q <= gd_pending_q + 4'(gen_grant && gen_beat.last) - 4'(gen_desc_push);
+      if (gen_write_done && gcrc_count_q != 4'(GEN_CRC_DEPTH)) gcrc_tail_q <= gcrc_tail_q + 3'd1;
+      if (gen_pop && job_kept_q) gcrc_head_q <= gcrc_head_q + 3'd1;
+      gcrc_count_q <= gcrc_count_q + 4'(gen_write_done && gcrc_count_q != 4'(GEN_CRC_DEPTH))
+                                   - 4'(gen_pop && job_kept_q);
+      gen_done_q   <= gen_done_q + 7'(gen_write_done) - 7'(gen_start_job);
     end
   end
 
-  // descriptor fields wait in a short line for their checksum
-  logic [6:0]  gen_line_start_q [CRC_LATENCY];
-  logic [5:0]  gen_line_beats_q [CRC_LATENCY];
-  logic [2:0]  gen_line_words_q [CRC_LATENCY];
+  always_ff @(posedge clk) begin
+    if (gen_write_done) begin
+      gw_kept_q[gen_line_start_q[CRC_LATENCY-1]] <= gcrc_count_q != 4'(GEN_CRC_DEPTH);
+      if (gcrc_count_q != 4'(GEN_CRC_DEPTH)) gcrc_q[gcrc_tail_q] <= crc_out;
+    end
+  end
+
+  assign gen_head_kept = gw_kept_q[gen_rp_q];
+  assign gen_check_want = gen_done_q != 7'd0 && !gen_head_kept && !gen_check_valid_q;
+  assign gen_check_start = gen_check_want && job_idle && !gen_check_busy_q && !gen_open_q;
 
   always_ff @(posedge clk) begin
-    gen_line_start_q[0] <= gen_start_now;
-    gen_line_beats_q[0] <= gen_beats_now;
-    gen_line_words_q[0] <= last_word_of(gen_beat.keep);
-    for (int i = 1; i < CRC_LATENCY; i++) begin
-      gen_line_start_q[i] <= gen_line_start_q[i-1];
-      gen_line_beats_q[i] <= gen_line_beats_q[i-1];
-      gen_line_words_q[i] <= gen_line_words_q[i-1];
+    if (rst_q) begin
+      gen_check_valid_q <= 1'b0;
+      gen_check_busy_q  <= 1'b0;
+    end else begin
+      if (gen_check_start) gen_check_busy_q <= 1'b1;
+      else if (gen_check_done) gen_check_busy_q <= 1'b0;
+      if (gen_check_done) gen_check_valid_q <= 1'b1;
+      else if (gen_start_job) gen_check_valid_q <= 1'b0;
     end
-    if (gen_desc_push) begin
-      gd_start_q[gd_tail_q] <= gen_line_start_q[CRC_LATENCY-1];
-      gd_beats_q[gd_tail_q] <= gen_line_beats_q[CRC_LATENCY-1];
-      gd_words_q[gd_tail_q] <= gen_line_words_q[CRC_LATENCY-1];
-      gd_crc_q[gd_tail_q]   <= crc_out;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gen_check_done) gen_check_crc_q <= crc_out;
   end
 
   // RELEASE CONTROL
-  // The head packet is released once its record is OPEN, or ECHOED with its COOKIE-ECHO
-  // gone; a FREE record or a refused COOKIE-ECHO discards it. Release reads the packet
-  // twice: once through the side checksum with the server's tag, once to the output.
-  assign held_discard = (rel_q == REL_IDLE && head_valid && !hd_await_q[hd_head_q]
-                         && hd_failed_q[hd_head_q])
-                        || (rel_q == REL_WAIT && rel_done && rel_state == ST_FREE);
-  assign check_start = rel_q == REL_CHECK && job_idle && gd_count_q == 4'd0 && !gen_open_q;
-  assign send_start = rel_q == REL_SUM && job_idle && gd_count_q == 4'd0 && check_crc_valid_q;
-  assign crc_busy_check = rel_q == REL_SUM || (rel_q == REL_CHECK && gd_count_q == 4'd0);
-  assign head_pop = held_discard || (ret_now && ret_last && ret_job == JOB_SEND);
+  // The oldest packet of each record waits on its own. A failed copy is dropped at once.
+  // A packet whose record's COOKIE-ECHO has left asks for its record first; the others
+  // are polled in turn, one read per POLL_CYCLES. A read that finds the record OPEN, or
+  // ECHOED with its COOKIE-ECHO gone, releases the packet; one that finds it FREE (or
+  // with another tag_check) discards it. Release reads the packet twice: once through
+  // the side checksum with the server's tag, once to the output.
+  assign eligible = hd_valid_q & ~hd_blocked_q & ~hd_await_q;
+  assign drop_mask = eligible & hd_failed_q;
+  assign ready_mask = eligible & ~hd_failed_q & hd_cleared_q;
+  assign poll_mask = (pause_q == 4'd0) ? (eligible & ~hd_failed_q & ~hd_cleared_q) : '0;
+  assign pick_mask = drop_mask != '0 ? drop_mask : (ready_mask != '0 ? ready_mask : poll_mask);
+
+  always_comb begin
+    for (int d = 0; d < HELD_DESC; d++) pick_upper[d] = pick_mask[d] && 4'(d) >= turn_q;
+    pick = 4'(lowest_one(32'(pick_upper != '0 ? pick_upper : pick_mask)));
+  end
+
+  assign held_discard = rel_q == REL_WAIT && rel_done && rel_state == ST_FREE;
+  assign held_pop = held_discard || rel_q == REL_DROP || (ret_now && ret_last && ret_job == JOB_SEND);
+  assign check_start = rel_q == REL_CHECK && job_idle && gen_done_q == 7'd0 && !gen_open_q;
+  assign send_start = rel_q == REL_SUM && job_idle && gen_done_q == 7'd0 && check_crc_valid_q;
+  assign crc_busy_check = rel_q == REL_SUM || (rel_q == REL_CHECK && gen_done_q == 7'd0)
+                          || gen_check_want || gen_check_busy_q;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       rel_q   <= REL_IDLE;
+      sel_q   <= 4'd0;
+      turn_q  <= 4'd0;
       pause_q <= 4'd0;
       rel_id  <= '0;
     end else begin
+      if (pause_q != 4'd0) pause_q <= pause_q - 4'd1;
       case (rel_q)
         REL_IDLE: begin
-          if (head_valid && !hd_await_q[hd_head_q] && !hd_failed_q[hd_head_q]) rel_q <= REL_ASK;
+          if (pick_mask != '0) begin
+            sel_q  <= pick;
+            turn_q <= pick + 4'd1;
+            rel_q  <= drop_mask != '0 ? REL_DROP : REL_ASK;
+          end
         end
         REL_ASK: if (rel_ready) rel_q <= REL_WAIT;
         REL_WAIT: begin
           if (rel_done) begin
             rel_id <= rel_id + 1'b1;
             if (rel_state == ST_FREE) rel_q <= REL_IDLE;
-            else if (rel_state == ST_OPEN || (rel_state == ST_ECHOED && hd_cleared_q[hd_head_q])) rel_q <= REL_CHECK;
+            else if (rel_state == ST_OPEN || (rel_state == ST_ECHOED && hd_cleared_q[sel_q])) rel_q <= REL_CHECK;
             else begin
-              rel_q   <= REL_PAUSE;
+              rel_q   <= REL_IDLE;
               pause_q <= 4'(POLL_CYCLES);
             end
           end
         end
-        REL_PAUSE: begin
-          if (pause_q == 4'd0) rel_q <= REL_IDLE;
-          else pause_q <= pause_q - 4'd1;
-        end
+        REL_DROP: rel_q <= REL_IDLE;
         REL_CHECK: if (check_start) rel_q <= REL_SUM;
         REL_SUM: if (send_start) rel_q <= REL_SEND;
         REL_SEND: if (ret_now && ret_last && ret_job == JOB_SEND) rel_q <= REL_IDLE;
@@ -558,7 +754,7 @@ module hold_buffer
   end
 
   assign rel_valid = rel_q == REL_ASK;
-  assign rel_tag = hd_tag_q[hd_head_q];
+  assign rel_tag = hd_tag_q[sel_q];
 
   always_ff @(posedge clk) begin
     if (rst_q) check_crc_valid_q <= 1'b0;
@@ -575,32 +771,43 @@ module hold_buffer
   // next starts only after the last of its reads has returned.
   assign job_idle = job_q == JOB_NONE && ret_valid_q == 2'd0;
   assign job_to_output = job_q == JOB_GEN || job_q == JOB_SEND;
-  assign gen_start_job = job_idle && gd_count_q != 4'd0;
+  assign job_of_gen = job_q == JOB_GEN || job_q == JOB_GEN_CHECK;
+  assign gen_start_job = job_idle && gen_done_q != 7'd0 && (gen_head_kept || gen_check_valid_q);
   // A beat leaving the output queue in this cycle frees its place for a read granted now.
   assign read_want = job_q != JOB_NONE
                      && (!job_to_output || 3'(out_inflight) + out_count_q - 3'(out_pop) < 3'(OUT_DEPTH));
-  assign job_done = read_grant && job_left_q == 9'd1;
+  assign job_last_read = job_of_gen ? gw_last_q[job_addr_q[6:0]] : job_left_q == 9'd1;
+  assign job_done = read_grant && job_last_read;
   assign gen_pop = ret_now && ret_last && ret_job == JOB_GEN;
 
   always_ff @(posedge clk) begin
     if (rst_q) job_q <= JOB_NONE;
     else if (gen_start_job) job_q <= JOB_GEN;
+    else if (gen_check_start) job_q <= JOB_GEN_CHECK;
     else if (check_start) job_q <= JOB_CHECK;
     else if (send_start) job_q <= JOB_SEND;
     else if (job_done) job_q <= JOB_NONE;
   end
 
   always_ff @(posedge clk) begin
-    if (gen_start_job) begin
-      job_addr_q  <= {1'b0, gd_start_q[gd_head_q]};
-      job_left_q  <= {3'd0, gd_beats_q[gd_head_q]};
+    if (rst_q) gen_rp_q <= 7'd0;
+    else if (job_done && job_q == JOB_GEN) gen_rp_q <= gen_next(job_addr_q[6:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (gen_start_job) job_kept_q <= gen_head_kept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (gen_start_job || gen_check_start) begin
+      job_addr_q  <= {1'b0, gen_rp_q};
       job_index_q <= 9'd0;
     end else if (check_start || send_start) begin
-      job_addr_q  <= 8'(GEN_WORDS) + hd_start_q[hd_head_q];
-      job_left_q  <= hd_beats_q[hd_head_q];
+      job_addr_q  <= 8'(GEN_WORDS) + {hd_block_q[sel_q], 3'd0};
+      job_left_q  <= hd_beats_q[sel_q];
       job_index_q <= 9'd0;
     end else if (read_grant) begin
-      if (job_q == JOB_GEN) job_addr_q <= {1'b0, gen_next(job_addr_q[6:0])};
+      if (job_of_gen) job_addr_q <= {1'b0, gen_next(job_addr_q[6:0])};
       else job_addr_q <= 8'(GEN_WORDS) + held_next(job_addr_q - 8'(GEN_WORDS));
       job_left_q  <= job_left_q - 9'd1;
       job_index_q <= job_index_q + 9'd1;
@@ -620,7 +827,7 @@ module hold_buffer
 
   always_ff @(posedge clk) begin
     if (in_alloc) begin
-      mem_addr_q  <= 8'(GEN_WORDS) + alloc_ptr_q;
+      mem_addr_q  <= 8'(GEN_WORDS) + in_word;
       mem_wdata_q <= in_stored;
     end else if (gen_grant) begin
       mem_addr_q  <= {1'b0, gen_wp_q};
@@ -659,10 +866,12 @@ module hold_buffer
   always_ff @(posedge clk) begin
     ret_job_q[0]   <= job_q;
     ret_first_q[0] <= job_index_q == 9'd0;
-    ret_last_q[0]  <= job_left_q == 9'd1;
+    ret_last_q[0]  <= job_last_read;
+    ret_words_q[0] <= job_of_gen ? gw_words_q[job_addr_q[6:0]] : hd_words_q[sel_q];
     ret_job_q[1]   <= ret_job_q[0];
     ret_first_q[1] <= ret_first_q[0];
     ret_last_q[1]  <= ret_last_q[0];
+    ret_words_q[1] <= ret_words_q[0];
   end
 
   assign out_inflight = 2'(ret_valid_q[0] && (ret_job_q[0] == JOB_GEN || ret_job_q[0] == JOB_SEND))
@@ -671,6 +880,7 @@ module hold_buffer
   assign ret_job = ret_job_q[1];
   assign ret_first = ret_first_q[1];
   assign ret_last = ret_last_q[1];
+  assign ret_words = ret_words_q[1];
 
   assign ret_user = ret_first ? mem_rdata[80:64] : ret_user_q;
 
@@ -680,7 +890,7 @@ module hold_buffer
 
   always_comb begin
     ret_data = mem_rdata;
-    if (ret_first && ret_job != JOB_GEN) begin
+    if (ret_first && (ret_job == JOB_CHECK || ret_job == JOB_SEND)) begin
       ret_data[63:32] = {server_tag_q[7:0], server_tag_q[15:8], server_tag_q[23:16], server_tag_q[31:24]};
     end
   end
@@ -692,10 +902,10 @@ module hold_buffer
   always_comb begin
     out_new_data = ret_data;
     if (ret_job == JOB_GEN) begin
-      out_new_words = ret_last ? gd_words_q[gd_head_q] : 3'd7;
-      if (ret_first) out_new_data[95:64] = gd_crc_q[gd_head_q];
+      out_new_words = ret_last ? ret_words : 3'd7;
+      if (ret_first) out_new_data[95:64] = job_kept_q ? gcrc_q[gcrc_head_q] : gen_check_crc_q;
     end else begin
-      out_new_words = ret_last ? hd_words_q[hd_head_q] : 3'd7;
+      out_new_words = ret_last ? ret_words : 3'd7;
       if (ret_first) out_new_data[95:64] = check_crc_q;
     end
   end
@@ -746,7 +956,7 @@ module hold_buffer
       cnt_evt <= '0;
     end else begin
       cnt_evt <= '0;
-      cnt_evt[EV_HOLD_FULL] <= in_lost;
+      cnt_evt[EV_HOLD_FULL] <= hold_full_sum != 3'd0;
       cnt_evt[EV_HELD_DISCARDED] <= held_discard;
     end
   end
