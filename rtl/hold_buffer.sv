@@ -106,6 +106,11 @@ module hold_buffer
     return keep;
   endfunction
 
+  // Flags are read through a zero-padded copy, so that no index can pass the end
+  function automatic logic flag_at(input logic [127:0] flags, input logic [6:0] index);
+    return flags[index];
+  endfunction
+
   // position of the lowest set bit, 0 if none
   function automatic logic [4:0] lowest_one(input logic [31:0] bits);
     logic [4:0] position;
@@ -234,6 +239,7 @@ module hold_buffer
   logic                    job_kept_q;
   logic                    job_of_gen;
   logic                    job_last_read;
+  logic [2:0]              gen_words_read;
   logic                    job_idle;
   logic                    job_done;
   logic                    job_to_output;
@@ -360,7 +366,7 @@ module hold_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) pkt_next_taken_q <= next_word[2:0] == 3'd0 && (block_live_q[next_word[7:3]] || in_blocks[next_word[7:3]]);
+    if (in_valid) pkt_next_taken_q <= next_word[2:0] == 3'd0 && flag_at(128'(block_live_q | in_blocks), 7'(next_word[7:3]));
   end
 
   always_ff @(posedge clk) begin
@@ -666,7 +672,7 @@ module hold_buffer
     end
   end
 
-  assign gen_head_kept = gw_kept_q[gen_rp_q];
+  assign gen_head_kept = flag_at(128'(gw_kept_q), gen_rp_q);
   assign gen_check_want = gen_done_q != 7'd0 && !gen_head_kept && !gen_check_valid_q;
   assign gen_check_start = gen_check_want && job_idle && !gen_check_busy_q && !gen_open_q;
 
@@ -776,8 +782,13 @@ module hold_buffer
   // A beat leaving the output queue in this cycle frees its place for a read granted now.
   assign read_want = job_q != JOB_NONE
                      && (!job_to_output || 3'(out_inflight) + out_count_q - 3'(out_pop) < 3'(OUT_DEPTH));
-  assign job_last_read = job_of_gen ? gw_last_q[job_addr_q[6:0]] : job_left_q == 9'd1;
+  assign job_last_read = job_of_gen ? flag_at(128'(gw_last_q), job_addr_q[6:0]) : job_left_q == 9'd1;
   assign job_done = read_grant && job_last_read;
+
+  always_comb begin
+    gen_words_read = 3'd0;
+    for (int w = 0; w < GEN_WORDS; w++) gen_words_read = gen_words_read | (gw_words_q[w] & {3{job_addr_q[6:0] == 7'(w)}});
+  end
   assign gen_pop = ret_now && ret_last && ret_job == JOB_GEN;
 
   always_ff @(posedge clk) begin
@@ -867,7 +878,7 @@ module hold_buffer
     ret_job_q[0]   <= job_q;
     ret_first_q[0] <= job_index_q == 9'd0;
     ret_last_q[0]  <= job_last_read;
-    ret_words_q[0] <= job_of_gen ? gw_words_q[job_addr_q[6:0]] : hd_words_q[sel_q];
+    ret_words_q[0] <= job_of_gen ? gen_words_read : hd_words_q[sel_q];
     ret_job_q[1]   <= ret_job_q[0];
     ret_first_q[1] <= ret_first_q[0];
     ret_last_q[1]  <= ret_last_q[0];
