@@ -873,10 +873,10 @@ be held starts on a free block and must fit in the free blocks that follow it, a
 must find a free entry among the 16 held-packet descriptors, or it is dropped as
 ``hold_full``. The descriptors of one record are chained in arrival order, so up to 16
 records can hold packets, and each record's packets are released once its
-COOKIE-ECHO has left ``m_axis``, whatever other records do. Sixteen held packets cover
-the normal case, since a client in the COOKIE-ECHOED state sends nothing beyond the chunks
-bundled with its COOKIE-ECHO until the COOKIE-ACK arrives (RFC 9260, section 5.1),
-so a record holds one packet unless the client retransmits.
+COOKIE-ECHO has left ``m_axis``, whatever other records do. Sixteen held packets
+cover the normal case, since a client in the COOKIE-ECHOED state sends nothing beyond
+the chunks bundled with its COOKIE-ECHO until the COOKIE-ACK arrives (RFC 9260,
+section 5.1), so a record holds one packet unless the client retransmits.
 
 Where requests meet
 -------------------

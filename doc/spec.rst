@@ -68,7 +68,8 @@ instead. The output stage picks between the two stores one packet at a time.
      - 8,000
    * - ``hold_buffer``
      - ``u_hold``
-     - held and generated packets, side CRC engine, held-packet chains per record, release
+     - held and generated packets, side CRC engine, held-packet chains per record,
+       release
      - 4,000
    * - ``reg_port``
      - ``u_regs``
@@ -551,8 +552,9 @@ beat per cycle and cannot wait, so their writes go first, then generated writes,
 reads for the output take the remaining cycles. The held share is kept as 20 blocks
 of 8 words. A held packet starts on a free block and runs on into the following
 blocks while they are free, and it gives its blocks back when it leaves or is
-discarded, so records released out of order leave no space behind. Held packets stop
-when no block is free or at 16 packets, so a read waits at most 160 cycles. A packet
+discarded, so records released out of order leave no space behind. A held packet is
+dropped when it reaches a block in use or finds no free block or no free descriptor of
+the 16, so a read waits at most 160 cycles. A packet
 read from the hold buffer can show gaps in ``m_axis_tvalid``.
 
 The generated share is sized for the longest wait a generated packet has at the
@@ -565,7 +567,7 @@ packets follow each other in the share, and each word has its own end and last-w
 flags in flip-flops, so a share of one-word packets holds 96 of them. The side CRC of
 the first 8 waiting packets is kept in a queue. A packet whose CRC found the queue
 full is read once more through the side CRC engine before it leaves, which happens
-only while the output has been held back.
+only when more than 8 generated packets wait at the output.
 
 The sizing parameter is ``NUM_BANKS``, 6 to 9 (768 to 1,152 records, 12 to 18 table
 macros), and we set it to 6, which gives 768 records in 12 table macros. The rule
