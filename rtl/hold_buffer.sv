@@ -60,6 +60,7 @@ module hold_buffer
   localparam int unsigned HELD_DESC     = 16;
   localparam int unsigned GEN_CRC_DEPTH = 8;
   localparam int unsigned VERDICT_SLOTS = 8;
+  localparam int unsigned VERDICT_AGE   = 15;   // cycles an early verdict waits for its copy
   localparam int unsigned OUT_DEPTH     = 3;
   localparam int unsigned POLL_CYCLES   = 8;
 
@@ -188,6 +189,8 @@ module hold_buffer
   logic [VERDICT_SLOTS-1:0] vt_refused_q;              // copy refused, verdict awaited
   logic [VERDICT_SLOTS-1:0] vt_ok_q;
   logic [HOLD_ID_BITS-1:0]  vt_id_q [VERDICT_SLOTS];
+  logic [3:0]               vt_age_q [VERDICT_SLOTS];
+  logic [VERDICT_SLOTS-1:0] vt_expired;
   logic [VERDICT_SLOTS-1:0] vt_close_hit;
   logic [VERDICT_SLOTS-1:0] vt_bundle_hit;
   logic                     vt_close_ok;
@@ -486,6 +489,8 @@ module hold_buffer
   // A verdict can come before its copy closes here (a COOKIE-ECHO refused at arrival), or
   // after a refused copy was dropped. Either waits in a slot for the other, so that every
   // verdict meets its own copy and a refused copy is counted only if its cookie passed.
+  // An early verdict's copy closes within a few cycles, so one left after VERDICT_AGE
+  // cycles has no copy coming and is dropped before its hold id can come round again.
   always_comb begin
     bundle_to_desc = 1'b0;
     for (int d = 0; d < HELD_DESC; d++) begin
@@ -496,6 +501,7 @@ module hold_buffer
     for (int v = 0; v < VERDICT_SLOTS; v++) begin
       vt_close_hit[v] = in_copy_closes && vt_valid_q[v] && !vt_refused_q[v] && vt_id_q[v] == in_id;
       vt_bundle_hit[v] = bundle_valid && vt_valid_q[v] && vt_refused_q[v] && vt_id_q[v] == bundle_hold_id;
+      vt_expired[v] = vt_valid_q[v] && !vt_refused_q[v] && vt_age_q[v] == 4'd0;
       if (vt_close_hit[v]) vt_close_ok = vt_ok_q[v];
     end
   end
@@ -517,14 +523,16 @@ module hold_buffer
     if (rst_q) begin
       vt_valid_q <= '0;
     end else begin
-      vt_valid_q <= vt_valid_q & ~vt_close_hit & ~vt_bundle_hit;
+      vt_valid_q <= vt_valid_q & ~vt_close_hit & ~vt_bundle_hit & ~vt_expired;
       if (keep_verdict && vt_valid_q != '1) vt_valid_q[verdict_slot] <= 1'b1;
       if (refusal_stored) vt_valid_q[refusal_slot] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int v = 0; v < VERDICT_SLOTS; v++) if (vt_age_q[v] != 4'd0) vt_age_q[v] <= vt_age_q[v] - 4'd1;
     if (keep_verdict) begin
+      vt_age_q[verdict_slot]     <= 4'(VERDICT_AGE);
       vt_id_q[verdict_slot]      <= bundle_hold_id;
       vt_ok_q[verdict_slot]      <= bundle_ok;
       vt_refused_q[verdict_slot] <= 1'b0;
