@@ -80,9 +80,10 @@ module reg_port
   logic dirty_q;        // a change not yet sent
   logic copied_q;       // STATUS bit1
   logic no_clk_q;       // STATUS bit4
+  logic copy_pending;   // STATUS bit5
 
   // REQUEST DECODE
-  logic is_key, is_counter, key_select, key_last_word;
+  logic is_key, is_counter, is_setting, key_select, key_last_word;
   logic [1:0] key_word;
 
   always_comb begin
@@ -91,6 +92,7 @@ module reg_port
     key_word      = cfg_addr[1:0];
     key_last_word = key_word == 2'd3;
     is_counter    = cfg_addr[9:4] == 6'h02;
+    is_setting    = is_key || cfg_addr == A_CONTROL || (cfg_addr >= A_LIFETIME && cfg_addr <= A_BACKLOG);
   end
 
   // SNAPSHOT CROSSING, settings held stable while it is busy
@@ -147,8 +149,9 @@ module reg_port
 
   // Configuration writes wait while a snapshot is on its way, so the
   // crossing can take the registers themselves as its stable data.
-  assign local_go     = !is_counter && (!cfg_we || snap_idle || link_rst_cfg);
-  assign config_write = state_q == IDLE && cfg_req && cfg_we && local_go;
+  assign local_go     = !is_counter && (!cfg_we || !is_setting || snap_idle || link_rst_cfg);
+  assign config_write = state_q == IDLE && cfg_req && cfg_we && is_setting && local_go;
+  assign copy_pending = dirty_q || !snap_idle;
   assign count_send   = state_q == IDLE && cfg_req && is_counter && !clk_rst_seen && count_idle;
 
   logic [31:0] local_data;
@@ -157,7 +160,7 @@ module reg_port
     case (cfg_addr)
       A_ID:         local_data = ID_VALUE;
       A_CONTROL:    local_data = {31'd0, settings.active_key};
-      A_STATUS:     local_data = {27'd0, no_clk_q, settings.key_valid, copied_q, clk_rst_seen};
+      A_STATUS:     local_data = {26'd0, copy_pending, no_clk_q, settings.key_valid, copied_q, clk_rst_seen};
       A_EPOCH:      local_data = {16'd0, settings.epoch};
       A_LIFETIME:   local_data = {1'b0, settings.lifetime};
       A_PENDING:    local_data = {1'b0, settings.pending_timeout};
@@ -177,21 +180,20 @@ module reg_port
       cfg_rdata <= '0;
       no_clk_q  <= 1'b0;
     end else begin
-      cfg_ack <= 1'b0;
+      cfg_ack   <= 1'b0;
+      cfg_rdata <= '0;
       case (state_q)
         IDLE: begin
           if (cfg_req && is_counter && clk_rst_seen) begin
             // clk domain in reset: answer at once
-            cfg_ack   <= 1'b1;
-            cfg_rdata <= '0;
-            if (!cfg_we) no_clk_q <= 1'b1;
-            state_q   <= DONE;
+            cfg_ack  <= 1'b1;
+            no_clk_q <= 1'b1;
+            state_q  <= DONE;
           end else if (count_send) begin
             state_q <= COUNT_WAIT;
           end else if (cfg_req && local_go) begin
             cfg_ack   <= 1'b1;
             cfg_rdata <= cfg_we ? 32'd0 : local_data;
-            if (!cfg_we) no_clk_q <= 1'b0;
             state_q   <= DONE;
           end
         end
@@ -199,7 +201,7 @@ module reg_port
           if (count_done || clk_rst_seen) begin
             cfg_ack   <= 1'b1;
             cfg_rdata <= (cfg_we || !count_done) ? 32'd0 : count_reply;
-            if (!cfg_we) no_clk_q <= !count_done;
+            no_clk_q  <= !count_done;
             state_q   <= DONE;
           end
         end
