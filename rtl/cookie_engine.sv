@@ -131,6 +131,7 @@ module cookie_engine
   // VERIFY SIDE
   logic [31:0]             echo_ts_word;
   logic                    echo_key_ok;
+  logic [127:0]            echo_key;
   logic                    echo_expired;
   logic                    queue_full;
   logic                    queue_push;
@@ -147,7 +148,7 @@ module cookie_engine
   logic                    mac_request;
   logic [1:0]              mac_entry;
   logic [207:0]            mac_message;
-  logic                    mac_key_index;
+  logic [127:0]            mac_key;
   logic                    verify_start;
   logic                    verify_gclk;
   logic                    verify_enable;
@@ -348,9 +349,11 @@ module cookie_engine
   // COOKIE-ECHO ADMISSION
   // The request is written into a free queue entry as it arrives, and its key and
   // lifetime checks, registered, confirm or cancel the entry in the next cycle.
-  // A cookie that fails them never reaches the verify core.
+  // A cookie that fails them never reaches the verify core. The entry keeps the key
+  // it was checked against, so a snapshot before its MAC starts cannot change it.
   assign echo_ts_word = ce_cookie[95:64];
   assign echo_key_ok = cfg.cfg_ready && cfg.key_valid[echo_ts_word[31]];
+  assign echo_key = echo_ts_word[31] ? cfg.key1 : cfg.key0;
   assign queue_push = ce_valid && !queue_full;
 
   always_ff @(posedge clk) begin
@@ -387,6 +390,7 @@ module cookie_engine
     .push_dst_port    (ce_dst_port),
     .push_tag         (ce_tag),
     .push_cookie      (ce_cookie),
+    .push_key         (echo_key),
     .push_handle      (ce_handle),
     .push_bundled     (ce_bundled),
     .push_hold_id     (ce_hold_id),
@@ -396,7 +400,7 @@ module cookie_engine
     .mac_request      (mac_request),
     .mac_entry        (mac_entry),
     .mac_message      (mac_message),
-    .mac_key_index    (mac_key_index),
+    .mac_key          (mac_key),
     .mac_start        (verify_start),
     .mac_done         (verify_done),
     .mac_done_entry   (verify_done_tag),
@@ -455,7 +459,7 @@ module cookie_engine
     .rst      (reset_q),
     .start    (verify_start),
     .ready    (verify_ready),
-    .key      (mac_key_index ? cfg.key1 : cfg.key0),
+    .key      (mac_key),
     .msg      (mac_message),
     .tag      (mac_entry),
     .done     (verify_done),

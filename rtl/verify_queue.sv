@@ -16,6 +16,7 @@ module verify_queue
   input  logic [15:0]             push_dst_port,
   input  logic [31:0]             push_tag,
   input  logic [223:0]            push_cookie,
+  input  logic [127:0]            push_key,          // the key its check passed with
   input  logic [15:0]             push_handle,
   input  logic                    push_bundled,
   input  logic [HOLD_ID_BITS-1:0] push_hold_id,
@@ -27,7 +28,7 @@ module verify_queue
   output logic                    mac_request,
   output logic [ENTRY_BITS-1:0]   mac_entry,
   output logic [207:0]            mac_message,
-  output logic                    mac_key_index,
+  output logic [127:0]            mac_key,
   input  logic                    mac_start,
   input  logic                    mac_done,
   input  logic [ENTRY_BITS-1:0]   mac_done_entry,
@@ -86,6 +87,7 @@ module verify_queue
     logic [15:0]             dst_port;
     logic [31:0]             tag;
     logic [223:0]            cookie;
+    logic [127:0]            key;
     logic [15:0]             handle;
     logic                    bundled;
     logic [HOLD_ID_BITS-1:0] hold_id;
@@ -183,7 +185,7 @@ module verify_queue
   assign mac_request = wait_found;
   assign mac_entry = wait_entry;
   assign mac_message = {entry_q[wait_entry].tag, entry_q[wait_entry].cookie[223:192], entry_q[wait_entry].cookie[159:128], entry_q[wait_entry].cookie[127:96], entry_q[wait_entry].cookie[191:160], entry_q[wait_entry].cookie[95:64], entry_q[wait_entry].handle};
-  assign mac_key_index = entry_q[wait_entry].cookie[95];
+  assign mac_key = entry_q[wait_entry].key;
   assign mac_match = mac_wire == entry_q[mac_done_entry].cookie[63:0];
 
   // ALLOCATION, one at a time
@@ -291,6 +293,7 @@ module verify_queue
     pushed.dst_port = push_dst_port;
     pushed.tag = push_tag;
     pushed.cookie = push_cookie;
+    pushed.key = push_key;
     pushed.handle = push_handle;
     pushed.bundled = push_bundled;
     pushed.hold_id = push_hold_id;
