@@ -173,9 +173,9 @@ module cookie_engine
   logic                    record_busy;
 
   // REPLIES
-  logic                    reply_busy;
+  logic                    ack_busy;
+  logic                    shutdown_busy;
   logic                    shutdown_accept;
-  logic                    reply_load;
 
   // GENERATED SHARE
   logic [2:0]              credits_taken;
@@ -488,35 +488,41 @@ module cookie_engine
     .out_beat      (init_beat)
   );
 
-  // SHORT REPLIES: a SHUTDOWN-COMPLETE goes first and is dropped when it cannot go,
-  // a COOKIE-ACK waits in its queue entry
+  // SHORT REPLIES: a SHUTDOWN-COMPLETE is dropped when it cannot go, a COOKIE-ACK
+  // waits in its queue entry. Each has its own slot in the builder. The rate limit
+  // does not end while the previous SHUTDOWN-COMPLETE still waits in its slot, so a
+  // SHUTDOWN-ACK is refused only by the limit or for generated space.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       reply_gap_q <= '0;
     end else if (shutdown_accept) begin
       reply_gap_q <= 4'(REPLY_GAP - 1);
-    end else if (reply_gap_q != '0) begin
+    end else if (reply_gap_q > 4'd1 || (reply_gap_q == 4'd1 && !shutdown_busy)) begin
       reply_gap_q <= reply_gap_q - 1'b1;
     end
   end
 
-  assign shutdown_accept = sa_valid && reply_gap_q == '0 && !reply_busy && credits_free != '0;
-  assign ack_accepted = ack_request && !reply_busy && !shutdown_accept;
-  assign reply_load = shutdown_accept || ack_accepted;
+  assign shutdown_accept = sa_valid && reply_gap_q == '0 && credits_free != '0;
+  assign ack_accepted = ack_request && !ack_busy;
 
   reply_builder u_reply (
-    .clk       (clk),
-    .rst       (reset_q),
-    .load      (reply_load),
-    .shutdown  (shutdown_accept),
-    .src_port  (shutdown_accept ? sa_src_port : reply_src_port),
-    .dst_port  (shutdown_accept ? sa_dst_port : reply_dst_port),
-    .tag       (shutdown_accept ? sa_tag : reply_fields[127:96]),
-    .handle    (shutdown_accept ? sa_handle : reply_handle),
-    .busy      (reply_busy),
-    .out_valid (reply_valid),
-    .out_ready (reply_ready),
-    .out_beat  (reply_beat)
+    .clk               (clk),
+    .rst               (reset_q),
+    .ack_load          (ack_accepted),
+    .ack_src_port      (reply_src_port),
+    .ack_dst_port      (reply_dst_port),
+    .ack_tag           (reply_fields[127:96]),
+    .ack_handle        (reply_handle),
+    .ack_busy          (ack_busy),
+    .shutdown_load     (shutdown_accept),
+    .shutdown_src_port (sa_src_port),
+    .shutdown_dst_port (sa_dst_port),
+    .shutdown_tag      (sa_tag),
+    .shutdown_handle   (sa_handle),
+    .shutdown_busy     (shutdown_busy),
+    .out_valid         (reply_valid),
+    .out_ready         (reply_ready),
+    .out_beat          (reply_beat)
   );
 
   // GENERATED SHARE: words are taken when a request is accepted, so the hold buffer
