@@ -933,7 +933,7 @@ Where requests meet
      - The counter is sampled whole in one ``clk`` cycle between the request's arrival
        in the ``clk`` domain and the answer, so any value it held in that time is
        correct. An event in the cycle of a clearing write is counted after the clear.
-   * - a register write while a snapshot is in flight
+   * - a configuration register write while a snapshot is in flight
      - The write waits until the snapshot in flight is acknowledged, so that
        snapshot completes with the values it was launched with. A second snapshot
        with the new values follows once the write is done. The ``clk`` domain sees the old configuration, then the new, and
