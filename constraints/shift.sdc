@@ -64,13 +64,15 @@ set_output_delay {*}$cfg_outside -max 4500 [get_ports {scan_out[15]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
 
 # CROSSINGS
-# Keys, lifetime and timeouts reach clk as one snapshot behind a toggle handshake, and the
-# toggle itself passes a two-flop synchroniser. The bound keeps the snapshot settled well
-# before the synchronised toggle can load it.
+# Keys, lifetime and timeouts reach clk as one snapshot, and counter accesses as an address
+# with a write flag, each behind a four-phase request/acknowledge handshake whose request
+# passes a two-flop synchronizer. The bound keeps the data settled well before the
+# synchronized request can load it.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
-# Counter reads and the handshake acknowledge return to cfg_clk the same way.
+# The acknowledges return to cfg_clk through two-flop synchronizers, the counter data
+# beside them, bounded the same way.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
