@@ -88,6 +88,17 @@ foreach inst $flops {
   }
 }
 
+# The handshake synchronisers reset synchronously, so a gate sits in front of the first
+# stage's D and the trace above misses them. Every synchroniser cell is therefore also
+# found by its registers' names, meta_q and sync_q side by side in one instance.
+set flop_names [lmap inst $flops { $inst getName }]
+foreach name $flop_names {
+  if {![regsub {\.meta_q([^.]*)$} $name {.sync_q\1} second]} continue
+  if {$second ni $flop_names} continue
+  dict set stage $name 1
+  dict set stage $second 2
+}
+
 puts "Synchroniser stages kept off the chain ends: [dict size $stage]"
 
 # ORDER
@@ -151,6 +162,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {![dict exists $stage [[lindex $members $index] getName]]} break
   }
   if {$index < 0} { error "scan: chain $chain holds only synchroniser stages" }
+  if {$index < [llength $members] - 1} {
+    puts "scan chain $chain: end kept off [[lindex $members end] getName]"
+  }
   set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 
   set in_term [$block findBTerm "scan_in\[$chain\]"]

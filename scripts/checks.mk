@@ -15,7 +15,9 @@ CHECK_WORK ?= build/checks/$(REVISION)
 SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
 SCAN_CHAIN_LIST ?= $(CHECK_RESULTS)/scan_chains.txt
 
+# No chain may end on a synchronizer stage, since scan_out would load it.
 check-scan:
+	python3 scripts/scan_ends.py $(SCAN_CHAIN_LIST)
 	python3 scripts/scan_flush.py $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) --work $(CHECK_WORK)/scan
 
 # RESET AND UNKNOWN VALUES
@@ -106,6 +108,7 @@ expect_failure = status=0; $2 > $(BAD_WORK)/$1.log 2>&1 || status=$$?; \
 
 check-bad-inputs:
 	@mkdir -p $(BAD_WORK)
+	@$(call expect_failure,scan_end_sync,python3 scripts/scan_ends.py tests/cases/scan_end_sync.chains)
 	@$(call expect_failure,scan_broken,python3 scripts/scan_flush.py tests/cases/scan_broken.v tests/cases/scan_broken.chains --expect-chains 2 --work $(BAD_WORK)/scan)
 	@$(call expect_failure,xprop_unreset,python3 scripts/xprop_reset.py --rtl-list tests/cases/xprop_unreset.f --work $(BAD_WORK)/xprop)
 	@$(call expect_failure,slvt_heavy,python3 scripts/slvt_share.py tests/cases/slvt_heavy.def)
