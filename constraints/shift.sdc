@@ -16,8 +16,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_128x64 */fa
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_128x64 */fakeram_256x128}]
 
 # MODE
-# Scan shift, with both clocks at 100 MHz. scan_en is timed as data (SCAN ENABLE below)
-# rather than held, so the turn from shift to capture is checked at the shift clocks.
+# Scan shift: every scan flop selects SI and every clock gate is open. scan_en stays
+# held, not timed as data: given the scan budget against both clocks it would launch
+# paths from each clock into the other's domain, which as crossings need a bound of at
+# most 1 ns, less than the 4.5 ns budget itself. The flow times it in its stead.
+set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -62,18 +65,6 @@ set_input_delay {*}$cfg_outside -max 4500 [get_ports {scan_in[15]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$cfg_outside -max 4500 [get_ports {scan_out[15]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
-
-# SCAN ENABLE
-# scan_en reaches the scan flops and clock gates of both clocks, so it is given the scan
-# budget against each. The chip times it against the clock of each domain it reaches, so
-# a delay given against one clock launches nothing into the other clock's domain. The
-# false paths say so, since the crossing bounds below would take these paths as crossings.
-set_input_delay {*}$clk_outside -max 4500 [get_ports scan_en]
-set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$cfg_outside -max 4500 -add_delay [get_ports scan_en]
-set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
 
 # CROSSINGS
 # Keys, lifetime and timeouts reach clk as one snapshot, and counter accesses as an address

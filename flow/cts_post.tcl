@@ -80,20 +80,15 @@ repair_timing_helper
 detailed_placement
 
 # SCAN ENABLE HOLD
-# scan_en is timed only in the shift mode, where a scan-enable pin near the port can see
-# its tree arrive before its own late clock. A hold check is the same in both modes (the
-# same edge, uncertainty and derates), so its hold is repaired here under the functional
-# constraints, with the case analysis lifted and the shift mode's input delays given.
-# The scan paths into SI, which the lifted case opens, have their hold repaired with it.
-# Setup from scan_en is not judged against the 1 GHz clock: at 100 MHz it has about 4 ns
-# in hand, and flow/scan_en_timing.tcl checks both in the shift mode after this stage.
-set scan_en_port [get_ports scan_en]
-unset_case_analysis $scan_en_port
-set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_en_port
-set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 -add_delay $scan_en_port
+# No mode of the constraints times scan_en, and a scan-enable pin near the port can see
+# its tree arrive before its own late clock. A hold check is the same in the functional
+# and shift modes (the same edge, uncertainty and derates), so its hold is repaired here
+# under the shift mode's budget for it. Setup from scan_en is not judged against the
+# 1 GHz clock: at 100 MHz it has about 4 ns in hand, and flow/scan_en_timing.tcl checks
+# both after this stage. The scan paths into SI, which the lifted case opens, have their
+# hold repaired with it.
+source [file join [file dirname [info script]] scan_en_shift.tcl]
 set_false_path -setup -from $scan_en_port
-set_false_path -from [get_clocks cfg_clk] -through $scan_en_port -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through $scan_en_port -to [get_clocks cfg_clk]
 repair_timing_helper -hold
 detailed_placement
 unset_path_exceptions -from $scan_en_port

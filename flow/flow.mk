@@ -40,7 +40,7 @@ final: $(FLOW_BUILD)/final.def
 STAGE_FILES_synth = $(FLOW_SOURCES) constraints/func.sdc tools/synth.tcl
 STAGE_FILES_floorplan = $(FLOW_BUILD)/synth.v constraints/func.sdc flow/setrc.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/spares.tcl flow/pdn.tcl
 STAGE_FILES_place = flow/scan_stitch.tcl flow/detail_place_pre.tcl flow/dont_use.tcl flow/resize_pre.tcl flow/resize_post.tcl flow/port_buffers.tcl
-STAGE_FILES_cts = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_en_timing.tcl constraints/shift.sdc
+STAGE_FILES_cts = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_en_shift.tcl flow/scan_en_timing.tcl constraints/shift.sdc
 STAGE_FILES_route = flow/global_route_pre.tcl flow/global_route_post.tcl flow/eco.tcl flow/scan_en_report.tcl
 STAGE_FILES_final =
 STAGE_PARTS_synth =
@@ -99,9 +99,9 @@ $(FLOW_BUILD)/place.def: $(STAMPS)/place.sum | $(FLOW_BUILD)/floorplan.odb
 	$(call run_export,$(FLOW_BUILD)/place.odb,$@.tmp,$(FLOW_BUILD)/place.v)
 	mv $@.tmp $@
 
-# scan_en is timed in the shift mode alone, so a session of its own reads the tree's
-# database under the shift constraints and ends the stage on a scan_en miss
-# (build/REVISION/scan_en_timing.rpt).
+# No mode of the constraints times scan_en, so a session of its own reads the tree's
+# database under the shift constraints with scan_en given its budget, and ends the
+# stage on a scan_en miss (build/REVISION/scan_en_timing.rpt).
 $(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.sum | $(FLOW_BUILD)/place.def
 	$(call run_layout,do-cts)
 	$(call run_layout,run RUN_SCRIPT=$(abspath flow/scan_en_timing.tcl) RUN_LOG_NAME_STEM=4_2_scan_en_timing SCAN_EN_FROM=4_cts \
@@ -165,12 +165,12 @@ check-scan-en-bad-input: $(FLOW_BUILD)/place.def
 	grep 'over the limit' $(FLOW_BUILD)/scan_en_tight.rpt
 
 # SCAN-ENABLE TIMING
-# Seen to stop on this revision's clock-tree database when scan_en is given nearly the
-# whole shift period outside the block.
+# Seen to stop on this revision's clock-tree database when scan_en is given 9.9 ns of
+# the 10 ns shift period outside the block.
 .PHONY: check-scan-en-timing-bad-input
 check-scan-en-timing-bad-input: $(FLOW_BUILD)/cts.odb
 	! $(call run_layout,run RUN_SCRIPT=$(abspath flow/scan_en_timing.tcl) RUN_LOG_NAME_STEM=scan_en_late SCAN_EN_FROM=4_cts \
-		SHIFT_SDC=$(abspath tests/cases/scan_en_late.sdc) SCAN_EN_TIMING_REPORT=$(abspath $(FLOW_BUILD))/scan_en_late.rpt) > $(FLOW_BUILD)/scan_en_late.log 2>&1
+		SHIFT_SDC=$(abspath constraints/shift.sdc) SCAN_EN_MAX_PS=9900 SCAN_EN_TIMING_REPORT=$(abspath $(FLOW_BUILD))/scan_en_late.rpt) > $(FLOW_BUILD)/scan_en_late.log 2>&1
 	grep 'scan_en: .* checks missed' $(FLOW_BUILD)/scan_en_late.log
 
 # GLOBAL-ROUTE CLEAN-UP

@@ -1,8 +1,9 @@
 # SCAN-ENABLE TIMING
-# scan_en is timed only in the shift mode, so this session reads the clock tree's
-# database under the shift constraints alone and reports the setup and hold slack of
-# every path from scan_en, by capturing clock and corner, and the tree's insertion delay
-# to the scan flops and clock gates. A negative slack ends the stage.
+# No mode of the constraints times scan_en, so this session reads the clock tree's
+# database under the shift constraints, gives scan_en its shift budget
+# (flow/scan_en_shift.tcl) and reports the setup and hold slack of every path from it,
+# by capturing clock and corner, and the tree's insertion delay to the scan flops and
+# clock gates. A negative slack ends the stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(SCAN_EN_FROM).odb
@@ -10,6 +11,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] scan_en_shift.tcl]
 estimate_parasitics -placement
 
 # SLACK
