@@ -113,7 +113,9 @@ or 10 fF on egress for the wire to the traffic manager.
      - 4,500
      - 0
 
-In functional mode the scan ports keep only their hold check. The resets are
+In functional mode the scan ports keep only their hold check. The block's constraints
+hold ``scan_en`` by case analysis in both modes, so they do not time it. Its figure is
+given under Scan. The resets are
 asynchronous inputs, and every path between the two clocks is a handshake crossing
 bounded to 1 ns inside the block, so the chip needs no timing between ``clk`` and
 ``cfg_clk``.
@@ -183,8 +185,42 @@ latch. ``scan_en`` high selects shift, with both clocks at 100 MHz, and the cloc
 gates' test enable keeps the gated clocks running. In functional mode ``scan_en``
 must be held low and the scan outputs are not observed. The chains are stitched by
 location, so their order differs between the revisions while their lengths do not.
+No chain ends on a synchronizer stage.
 
 .. include:: generated/chains.inc
+
+``scan_en`` drives the SE pin of every scan flop and the test enable of every clock
+gate through its port buffer and a buffer tree that the flow builds. The chip must
+drive it with the scan ports' budget, from the mean clock arrival at the block's
+registers (min 0) up to 4.5 ns after it (max), against ``clk`` for the ``clk`` domain
+and against ``cfg_clk`` for the ``cfg_clk`` domain, so that the turn from shift to
+capture meets the shift clocks at 100 MHz. The block's constraints hold ``scan_en`` by
+case analysis, so sign-off does not time it. The flow gives it that budget after clock
+tree synthesis, repairs its hold, and stops if it misses a setup or hold check with the
+shift mode's clocks. The tree's insertion delay from the pin and the slack below were
+measured at that stage, with estimated wires, on the layouts of both revisions built
+from commit 2ebafd2 (the earliest arrival at FF, the latest at SS).
+
+.. list-table:: ``scan_en`` after clock tree synthesis (ps)
+   :header-rows: 1
+
+   * - revision
+     - scan-enable pins
+     - insertion delay
+     - setup slack
+     - hold slack
+   * - A
+     - 23,629
+     - 62 to 1,298
+     - 3,970
+     - 21
+   * - B
+     - 23,627
+     - 52 to 1,248
+     - 3,791
+     - 18
+
+These are not the figures of a released layout.
 
 Spare cells
 -----------
