@@ -41,7 +41,7 @@ STAGE_FILES_synth = $(FLOW_SOURCES) constraints/func.sdc tools/synth.tcl
 STAGE_FILES_floorplan = $(FLOW_BUILD)/synth.v constraints/func.sdc flow/setrc.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/spares.tcl flow/pdn.tcl
 STAGE_FILES_place = flow/scan_stitch.tcl flow/detail_place_pre.tcl flow/dont_use.tcl flow/resize_pre.tcl flow/resize_post.tcl flow/port_buffers.tcl
 STAGE_FILES_cts = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_en_shift.tcl flow/scan_en_timing.tcl constraints/shift.sdc
-STAGE_FILES_route = flow/global_route_pre.tcl flow/global_route_post.tcl flow/eco.tcl flow/scan_en_report.tcl
+STAGE_FILES_route = flow/global_route_pre.tcl flow/global_route_post.tcl flow/eco.tcl flow/scan_en_report.tcl flow/scan_en_shift.tcl flow/scan_en_timing.tcl constraints/shift.sdc
 STAGE_FILES_final =
 STAGE_PARTS_synth =
 STAGE_PARTS_floorplan = DESIGN FLOORPLAN
@@ -112,12 +112,16 @@ $(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.sum | $(FLOW_BUILD)/place.def
 # Routing ends with an ECO round on the routed database that repairs slew and load,
 # since the repairs before it judged them by estimates (see flow/config.mk). It takes no
 # edits, and its settings only on its own command line. Its report of the scan-enable
-# tree (build/REVISION/scan_en.rpt) ends the stage if a pin is over the slew limit.
+# tree (build/REVISION/scan_en.rpt) ends the stage if a pin is over the slew limit, and
+# scan_en's shift timing on the extracted wires (scan_en_timing_route.rpt) if it misses.
 $(FLOW_BUILD)/route.odb: $(STAMPS)/route.sum | $(FLOW_BUILD)/cts.odb
 	$(call run_layout,do-route)
 	$(call run_layout,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco ECO_FROM=5_route ECO_TO=5_4_route_eco \
 		ECO_DESIGN=1 ECO_SLEW_MARGIN=$(call config_value,ROUTE_ECO_SLEW_MARGIN) ECO_REPAIR=$(call config_value,ROUTE_ECO_REPAIR) \
 		SCAN_EN_REPORT=$(abspath $(FLOW_BUILD))/scan_en.rpt)
+	$(call run_layout,run RUN_SCRIPT=$(abspath flow/scan_en_timing.tcl) RUN_LOG_NAME_STEM=5_5_scan_en_timing SCAN_EN_FROM=5_4_route_eco \
+		SCAN_EN_SPEF=$(abspath $(FLOW_RESULTS))/5_4_route_eco.spef SHIFT_SDC=$(abspath constraints/shift.sdc) \
+		SCAN_EN_TIMING_REPORT=$(abspath $(FLOW_BUILD))/scan_en_timing_route.rpt)
 	$(call spare_count,$(FLOW_RESULTS)/5_4_route_eco.odb)
 	cp $(FLOW_RESULTS)/5_4_route_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_route_eco.sdc $(FLOW_RESULTS)/5_route.sdc

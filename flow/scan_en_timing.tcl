@@ -1,6 +1,7 @@
 # SCAN-ENABLE TIMING
 # No mode of the constraints times scan_en, so this session reads the clock tree's
-# database under the shift constraints, gives scan_en its shift budget
+# database (or the routed one with its extracted parasitics, SCAN_EN_SPEF) under the
+# shift constraints, gives scan_en its shift budget
 # (flow/scan_en_shift.tcl) and reports the setup and hold slack of every path from it,
 # by capturing clock and corner, and the tree's insertion delay to the scan flops and
 # clock gates. A negative slack ends the stage.
@@ -12,7 +13,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] scan_en_shift.tcl]
-estimate_parasitics -placement
+if {[info exists ::env(SCAN_EN_SPEF)]} {
+  read_spef $::env(SCAN_EN_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # SLACK
 set lines {}
