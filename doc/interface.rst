@@ -612,7 +612,8 @@ Order and timing at egress
   a generated packet goes ahead of held packets still waiting.
 * Held packets of one record leave in the order they came in, after the COOKIE-ECHO
   that the record's server INIT-ACK became, and before any later forwarded packet of
-  that record.
+  that record, except a client SACK, SHUTDOWN, ABORT or SHUTDOWN-COMPLETE, which is
+  forwarded at once and may pass them.
 * Any other two packets, including a generated and a forwarded packet with the same
   tuser, may leave in either order. A testbench compares forwarded and held packets
   in order within each pair of tuser and verification tag.

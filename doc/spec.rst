@@ -248,17 +248,19 @@ OPEN only through the commit unit.
 6. **Held packets.** Client packets for a PENDING record, and later ones for a record
    with packets still held, go to the hold buffer, except SACK and SHUTDOWN (which
    need the offset and are dropped before ECHOED) and ABORT and SHUTDOWN-COMPLETE
-   (which free the record). The held packets of one record form a chain in arrival
-   order, and only the oldest of each chain can leave, so records wait apart from
-   each other. A record is ready when the COOKIE-ECHO that its server INIT-ACK became
-   has left ``m_axis``. Its packets are then released in arrival order, each with S
-   from a fresh release read and a new CRC from the side engine, whatever other
-   records do. The oldest packets of records that are not ready are polled in turn,
-   one release read every 8 cycles. A release read that finds the record PENDING
-   again leaves the packets waiting, and one that finds it FREE or with another
-   tag_check discards them. A bundled COOKIE-ECHO's copy whose cookie fails belongs
-   to no record and is dropped without a release read. Generated packets leave ahead
-   of held ones still waiting.
+   (which free the record). A packet of an ECHOED or OPEN record with packets still
+   held is written to both the egress buffer and the hold buffer, because its chunk
+   types are known only at its last beat, and only one of them keeps it. The held
+   packets of one record form a chain in arrival order, and only the oldest of each
+   chain can leave, so records wait apart from each other. A record is ready when the
+   COOKIE-ECHO that its server INIT-ACK became has left ``m_axis``. Its packets are
+   then released in arrival order, each with S from a fresh release read and a new
+   CRC from the side engine, whatever other records do. The oldest packets of records
+   that are not ready are polled in turn, one release read every 8 cycles. A release
+   read that finds the record PENDING again leaves the packets waiting, and one that
+   finds it FREE or with another tag_check discards them. A bundled COOKIE-ECHO's copy
+   whose cookie fails belongs to no record and is dropped without a release read.
+   Generated packets leave ahead of held ones still waiting.
 7. **Teardown.** SHUTDOWN-COMPLETE or ABORT, in either direction, frees the record
    after the packet is forwarded. A server SHUTDOWN-ACK whose tag matches no record is
    answered with a SHUTDOWN-COMPLETE carrying the received tag with the T bit set, at

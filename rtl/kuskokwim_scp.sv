@@ -120,8 +120,10 @@ module kuskokwim_scp
 
   logic                    lane_valid;
   beat_t                   lane_beat;
+  logic                    lane_to_egress;
   logic                    lane_to_hold;
   logic                    lane_keep;
+  logic                    lane_hold_keep;
   logic                    lane_echo;
   logic [31:0]             lane_tag;
   logic [HOLD_ID_BITS-1:0] lane_hold_id;
@@ -412,8 +414,10 @@ module kuskokwim_scp
     .hq_match         (hq_match),
     .out_valid        (lane_valid),
     .out_beat         (lane_beat),
+    .out_to_egress    (lane_to_egress),
     .out_to_hold      (lane_to_hold),
     .out_keep         (lane_keep),
+    .out_hold_keep    (lane_hold_keep),
     .out_echo         (lane_echo),
     .out_tag          (lane_tag),
     .out_hold_id      (lane_hold_id),
@@ -522,7 +526,7 @@ module kuskokwim_scp
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .in_valid        (lane_valid && !lane_to_hold),
+    .in_valid        (lane_valid && lane_to_egress),
     .in_beat         (lane_beat),
     .in_keep         (lane_keep),
     .in_echo         (lane_echo),
@@ -554,7 +558,7 @@ module kuskokwim_scp
     .scan_en         (scan_en),
     .in_valid        (lane_valid && lane_to_hold),
     .in_beat         (lane_beat),
-    .in_keep         (lane_keep),
+    .in_keep         (lane_hold_keep),
     .in_tag          (lane_tag),
     .in_hold_id      (lane_hold_id),
     .in_cleared      (lane_cleared),

@@ -45,7 +45,7 @@ module packet_classifier
   // DECISION FOR THE BEAT AT k+5
   output logic [1:0]              cur_route,          // ROUTE_*
   output logic [1:0]              cur_mode,           // MODE_*
-  output logic                    cur_keep,           // on the last beat: the packet is kept
+  output logic [1:0]              cur_keep,           // on the last beat: kept in the hold buffer, egress buffer
 
   // PACKET CONTEXT (from the cycle after the first beat)
   output logic                    ctx_dir,
@@ -104,23 +104,26 @@ module packet_classifier
   output logic [EV_COUNT-1:0]     cnt_evt
 );
 
-  localparam logic [1:0] ROUTE_NONE   = 2'd0;
+  localparam logic [1:0] ROUTE_NONE   = 2'd0;     // bit 0 egress buffer, bit 1 hold buffer
   localparam logic [1:0] ROUTE_EGRESS = 2'd1;
   localparam logic [1:0] ROUTE_HOLD   = 2'd2;
+  localparam logic [1:0] ROUTE_BOTH   = 2'd3;
 
   localparam logic [1:0] MODE_PLAIN   = 2'd0;
   localparam logic [1:0] MODE_REWRITE = 2'd1;
   localparam logic [1:0] MODE_PAD     = 2'd2;
   localparam logic [1:0] MODE_REALIGN = 2'd3;
 
-  typedef enum logic [2:0] {
-    KIND_DROP    = 3'd0,
-    KIND_FORWARD = 3'd1,
-    KIND_HOLD    = 3'd2,
-    KIND_REALIGN = 3'd3,
-    KIND_INIT    = 3'd4,
-    KIND_ECHO    = 3'd5,
-    KIND_SHUTACK = 3'd6
+  typedef enum logic [3:0] {
+    KIND_DROP    = 4'd0,
+    KIND_FORWARD = 4'd1,
+    KIND_HOLD    = 4'd2,
+    KIND_REALIGN = 4'd3,
+    KIND_INIT    = 4'd4,
+    KIND_ECHO    = 4'd5,
+    KIND_SHUTACK = 4'd6,
+    KIND_BEHIND  = 4'd7,              // record has held packets, chunk types decide
+    KIND_ABORT   = 4'd8               // server packet of a PENDING record, forwarded if it holds ABORT
   } kind_e;
 
   logic rst_q;
@@ -172,64 +175,77 @@ module packet_classifier
   kind_e first_kind;
   logic [EV_COUNT-1:0] first_cause;
 
-  // A packet sent to the hold buffer reaches it two cycles later; until then its index is
-  // matched here so that a following packet of the same record cannot overtake it.
-  logic [10:0] recent_index_q;
+  // A packet held for its record reaches the hold buffer two cycles later; until then its
+  // tag is matched here so that a following packet of the same record cannot overtake it.
+  logic [31:0] recent_tag_q;
   logic [2:0]  recent_age_q;
   logic        held_here;
+  logic [31:0] init_streams;
+  logic        init_fields_ok;
 
-  assign held_here = hq_match || (recent_age_q != 3'd0 && recent_index_q == vtag[10:0]);
+  assign held_here = hq_match || (recent_age_q != 3'd0 && recent_tag_q == vtag);
   assign state_pending = rsp_state_q == ST_PENDING;
   assign state_forwardable = rsp_state_q == ST_ECHOED || rsp_state_q == ST_OPEN;
+  assign init_streams = word_at(beat.data, 6);
+  assign init_fields_ok = wk_first_length >= 16'd20 && word_at(beat.data, 4) != 32'd0
+                          && init_streams[31:16] != 16'd0 && init_streams[15:0] != 16'd0;
 
+  // Rows in the order of the interface's packet table. Chunk types past the first are
+  // known only on the last beat, so rows that test them pick a kind here and decide there.
   always_comb begin
     first_kind = KIND_DROP;
     first_cause = '0;
     if (!dir) begin
-      if (wk_first_type == CT_INIT) begin
-        if (vtag == 32'd0 && wk_first_length >= 16'd20) first_kind = KIND_INIT;
+      if (vtag == 32'd0) begin
+        if (wk_first_type != CT_INIT) first_cause[EV_UNKNOWN_TAG] = 1'b1;
+        else if (init_fields_ok) first_kind = KIND_INIT;
         else first_cause[EV_MALFORMED] = 1'b1;
+      end else if (wk_first_type == CT_INIT) begin
+        first_cause[EV_MALFORMED] = 1'b1;
       end else if (wk_first_type == CT_COOKIE_ECHO) begin
         if (wk_first_length == 16'd32) first_kind = KIND_ECHO;
         else first_cause[EV_MALFORMED] = 1'b1;
-      end else if (rsp_hit_q && (state_pending || held_here)) begin
+      end else if (!rsp_hit_q) begin
+        first_cause[EV_UNKNOWN_TAG] = 1'b1;
+      end else if (state_pending) begin
         first_kind = KIND_HOLD;
-      end else if (rsp_hit_q && state_forwardable) begin
-        first_kind = KIND_FORWARD;
-      end else if (!rsp_hit_q && held_here && vtag != 32'd0) begin
-        first_kind = KIND_HOLD;
+      end else if (state_forwardable) begin
+        first_kind = held_here ? KIND_BEHIND : KIND_FORWARD;
       end else begin
         first_cause[EV_UNKNOWN_TAG] = 1'b1;
       end
     end else begin
-      if (rsp_hit_q) begin
-        if (wk_first_type == CT_INIT_ACK) begin
-          if (pw_is_init_ack && state_pending) first_kind = KIND_REALIGN;
-          else first_cause[EV_UNKNOWN_TAG] = 1'b1;
-        end else if (state_forwardable || (state_pending && wk_first_type == CT_ABORT)) begin
-          first_kind = KIND_FORWARD;
-        end else begin
-          first_cause[EV_UNKNOWN_TAG] = 1'b1;
-        end
-      end else if (wk_first_type == CT_SHUTDOWN_ACK) begin
-        first_kind = KIND_SHUTACK;
+      if (vtag == 32'd0) begin
+        first_cause[EV_UNKNOWN_TAG] = 1'b1;
+      end else if (!rsp_hit_q) begin
+        if (wk_first_type == CT_SHUTDOWN_ACK) first_kind = KIND_SHUTACK;
+        else first_cause[EV_UNKNOWN_TAG] = 1'b1;
+      end else if (wk_first_type == CT_INIT_ACK) begin
+        if (pw_is_init_ack && state_pending) first_kind = KIND_REALIGN;
+        else first_cause[EV_UNKNOWN_TAG] = 1'b1;
+      end else if (state_forwardable) begin
+        first_kind = KIND_FORWARD;
+      end else if (state_pending) begin
+        first_kind = KIND_ABORT;
       end else begin
         first_cause[EV_UNKNOWN_TAG] = 1'b1;
       end
     end
   end
 
+  // A packet behind held ones is written to both buffers, and its last beat commits it in one.
   function automatic logic [1:0] route_of(input kind_e kind);
     case (kind)
-      KIND_FORWARD, KIND_REALIGN: return ROUTE_EGRESS;
-      KIND_HOLD, KIND_ECHO:       return ROUTE_HOLD;
-      default:                    return ROUTE_NONE;
+      KIND_FORWARD, KIND_REALIGN, KIND_ABORT: return ROUTE_EGRESS;
+      KIND_HOLD, KIND_ECHO:                   return ROUTE_HOLD;
+      KIND_BEHIND:                            return ROUTE_BOTH;
+      default:                                return ROUTE_NONE;
     endcase
   endfunction
 
   function automatic logic [1:0] mode_of(input kind_e kind);
     case (kind)
-      KIND_FORWARD: return MODE_REWRITE;
+      KIND_FORWARD, KIND_BEHIND, KIND_ABORT: return MODE_REWRITE;
       KIND_REALIGN: return MODE_REALIGN;
       KIND_ECHO:    return MODE_PAD;
       default:      return MODE_PLAIN;
@@ -266,10 +282,15 @@ module packet_classifier
   assign kind_now = beat.first ? first_kind : kind_q;
   assign cause_now = beat.first ? first_cause : cause_q;
 
+  // A COOKIE-ECHO's copy belongs to no record before its verdict, so it is not remembered.
+  logic held_for_record;
+
+  assign held_for_record = first_beat && (first_kind == KIND_HOLD || first_kind == KIND_BEHIND);
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       recent_age_q <= 3'd0;
-    end else if (first_beat && route_of(first_kind) == ROUTE_HOLD) begin
+    end else if (held_for_record) begin
       recent_age_q <= 3'd4;
     end else if (recent_age_q != 3'd0) begin
       recent_age_q <= recent_age_q - 3'd1;
@@ -277,7 +298,7 @@ module packet_classifier
   end
 
   always_ff @(posedge clk) begin
-    if (first_beat && route_of(first_kind) == ROUTE_HOLD) recent_index_q <= vtag[10:0];
+    if (held_for_record) recent_tag_q <= vtag;
   end
 
   always_ff @(posedge clk) begin
@@ -286,7 +307,7 @@ module packet_classifier
       second_beat_q <= 1'b0;
     end else if (beat_valid) begin
       second_beat_q <= beat.first && !beat.last;
-      if (beat.first && route_of(first_kind) == ROUTE_HOLD) hold_seq_q <= hold_seq_q + 1'b1;
+      if (beat.first && route_of(first_kind) inside {ROUTE_HOLD, ROUTE_BOTH}) hold_seq_q <= hold_seq_q + 1'b1;
     end
   end
 
@@ -327,6 +348,8 @@ module packet_classifier
   logic                bundled;
   logic                early_shift;
   logic                keep_now;
+  logic                hold_now;            // a kept packet goes to the hold buffer
+  logic                passes_held;
   logic [EV_COUNT-1:0] drop_cause;
   logic                want_init;
   logic                want_echo;
@@ -343,10 +366,12 @@ module packet_classifier
   assign early_shift = wk_pkt_flags[PF_SACK] || wk_pkt_flags[PF_SHUTDOWN];
   assign cookie_ok = pw_cookie_found && !pw_malformed && pw_cookie_length > 16'd4;
   assign ends_record = wk_pkt_flags[PF_ABORT] || wk_pkt_flags[PF_SHUTDOWN_COMPLETE];
+  assign passes_held = early_shift || ends_record;
   assign marked_now = beat.first ? (rsp_hit_q && rsp_state_q == ST_OPEN && rsp_mark_q) : marked_q;
 
   always_comb begin
     keep_now = 1'b0;
+    hold_now = 1'b0;
     drop_cause = '0;
     want_init = 1'b0;
     want_echo = 1'b0;
@@ -371,8 +396,20 @@ module packet_classifier
         KIND_HOLD: begin
           // a client ABORT or SHUTDOWN-COMPLETE is never held: it is consumed and frees the record
           keep_now = !early_shift && !ends_record;
+          hold_now = 1'b1;
           want_free = ends_record;
           drop_cause[EV_EARLY_SACK_SHUTDOWN] = early_shift && !ends_record;
+        end
+        KIND_BEHIND: begin
+          keep_now = 1'b1;
+          hold_now = !passes_held;
+          want_free = ends_record;
+          want_touch = marked_now && passes_held;
+        end
+        KIND_ABORT: begin
+          keep_now = wk_pkt_flags[PF_ABORT];
+          want_free = wk_pkt_flags[PF_ABORT];
+          drop_cause[EV_UNKNOWN_TAG] = !wk_pkt_flags[PF_ABORT];
         end
         KIND_REALIGN: begin
           keep_now = cookie_ok && !beat.first;
@@ -381,6 +418,7 @@ module packet_classifier
         KIND_INIT:    want_init = 1'b1;
         KIND_ECHO: begin
           keep_now = bundled;
+          hold_now = 1'b1;
           want_echo = 1'b1;
         end
         KIND_SHUTACK: want_shutack = 1'b1;
@@ -391,7 +429,7 @@ module packet_classifier
 
   assign cur_route = route_of(kind_now);
   assign cur_mode = mode_of(kind_now);
-  assign cur_keep = keep_now;
+  assign cur_keep = {keep_now && hold_now, keep_now && !hold_now};
 
   assign ctx_dir = dir_q;
   assign ctx_client_tag = client_tag_q;

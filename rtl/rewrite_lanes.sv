@@ -51,8 +51,10 @@ module rewrite_lanes
   // OUTPUT BEAT (k+7)
   output logic                    out_valid,
   output beat_t                   out_beat,
-  output logic                    out_to_hold,        // else to the egress buffer
-  output logic                    out_keep,           // with out_beat.last: keep the packet
+  output logic                    out_to_egress,
+  output logic                    out_to_hold,
+  output logic                    out_keep,           // with out_beat.last: keep the packet in the egress buffer
+  output logic                    out_hold_keep,      // with out_beat.last: keep the packet in the hold buffer
   output logic                    out_echo,           // COOKIE-ECHO toward the server
   output logic [31:0]             out_tag,            // received tag, with the first beat
   output logic [HOLD_ID_BITS-1:0] out_hold_id,
@@ -105,8 +107,7 @@ module rewrite_lanes
   output logic [EV_COUNT-1:0]     cnt_evt
 );
 
-  localparam logic [1:0] ROUTE_NONE   = 2'd0;
-  localparam logic [1:0] ROUTE_HOLD   = 2'd2;
+  localparam logic [1:0] ROUTE_NONE   = 2'd0;     // bit 0 egress buffer, bit 1 hold buffer
   localparam logic [1:0] MODE_REWRITE = 2'd1;
   localparam logic [1:0] MODE_PAD     = 2'd2;
   localparam logic [1:0] MODE_REALIGN = 2'd3;
@@ -157,7 +158,7 @@ module rewrite_lanes
   // PACKET DECISION (k+5)
   logic [1:0]              cur_route;
   logic [1:0]              cur_mode;
-  logic                    cur_keep;
+  logic [1:0]              cur_keep;
   logic                    ctx_dir;
   logic [31:0]             ctx_client_tag;
   logic [31:0]             ctx_server_tag;
@@ -259,7 +260,7 @@ module rewrite_lanes
   beat_t        r6_beat_q;
   logic [1:0]   r6_route_q;
   logic [1:0]   r6_mode_q;
-  logic         r6_keep_q;
+  logic [1:0]   r6_keep_q;
   field_e [7:0] r6_field_q;
 
   always_ff @(posedge clk) begin
@@ -311,12 +312,12 @@ module rewrite_lanes
     .old_new          (r6_new_q),
     .old_beat         (r6_beat_q),
     .old_realign      (r6_mode_q == MODE_REALIGN),
-    .old_keep         (r6_keep_q),
+    .old_keep         (r6_keep_q[0]),
     .new_valid        (r5_valid),
     .new_beat         (r5_beat),
     .new_realign      (r5_beat.first ? cur_mode == MODE_REALIGN : ctx_realign),
     .new_next_realign (ctx_realign),
-    .new_keep         (cur_keep),
+    .new_keep         (cur_keep[0]),
     .pw_cookie_here   (pw_cookie_here),
     .pw_cookie_word   (pw_cookie_word),
     .pw_cookie_length (pw_cookie_length),
@@ -338,21 +339,24 @@ module rewrite_lanes
 
   always_ff @(posedge clk) begin
     if (lane_take) begin
-      out_beat <= lane_beat;
-      out_keep <= r6_keep_q;
+      out_beat      <= lane_beat;
+      out_keep      <= r6_keep_q[0];
+      out_hold_keep <= r6_keep_q[1];
     end else if (realign_load) begin
-      out_beat <= realign_beat;
-      out_keep <= realign_keep;
+      out_beat      <= realign_beat;
+      out_keep      <= realign_keep;
+      out_hold_keep <= 1'b0;
     end else if (realign_valid) begin
       out_keep <= realign_keep;
     end
     if (lane_take || realign_load) begin
-      out_to_hold <= r6_route_q == ROUTE_HOLD;
-      out_echo    <= r6_mode_q == MODE_REALIGN;
-      out_tag     <= ctx_tag;
-      out_hold_id <= ctx_hold_id;
-      out_cleared <= ctx_cleared;
-      out_await   <= ctx_await;
+      out_to_egress <= r6_route_q[0];
+      out_to_hold   <= r6_route_q[1];
+      out_echo      <= r6_mode_q == MODE_REALIGN;
+      out_tag       <= ctx_tag;
+      out_hold_id   <= ctx_hold_id;
+      out_cleared   <= ctx_cleared;
+      out_await     <= ctx_await;
     end
   end
 
