@@ -397,8 +397,8 @@ module packet_classifier
           // a client ABORT or SHUTDOWN-COMPLETE is never held: it is consumed and frees the record
           keep_now = !early_shift && !ends_record;
           hold_now = 1'b1;
-          want_free = ends_record;
-          drop_cause[EV_EARLY_SACK_SHUTDOWN] = early_shift && !ends_record;
+          want_free = ends_record && !early_shift;
+          drop_cause[EV_EARLY_SACK_SHUTDOWN] = early_shift;
         end
         KIND_BEHIND: begin
           keep_now = 1'b1;
