@@ -495,6 +495,38 @@
     cfg_read(REG_ID, value);
     if (value !== ID_VALUE)
       fail($sformatf("rule: ID is read-only; input a write to ID; got %h, expected %h", value, ID_VALUE));
+
+    // Every snapshot XORs k0 ^ k1 into G, so a snapshot sent for an unmapped write
+    // shows in the first tag of the epoch. The first epoch checks the bench's G.
+    configure(88, 0);
+    for (int unmapped = 0; unmapped < 2; unmapped++) begin
+      reset_pulse(1, 0);
+      wait_snapshot();
+      repeat (30) @(negedge cfg_clk);
+      if (unmapped)
+        cfg_write(10'h00C, 32'hFFFF_FFFF);
+      repeat (30) @(negedge cfg_clk);
+      first_tag_check(unmapped);
+    end
+  endtask
+
+  // First INIT after rst_n: index 0, tag_check from G after one snapshot
+  task automatic first_tag_check(bit unmapped);
+    kscp_assoc a;
+    logic [63:0] state;
+    logic [18:0] check;
+    logic [31:0] want;
+    bit ok;
+    state = {4{16'(epoch_count)}} ^ key_value[0][63:0] ^ key_value[0][127:64];
+    check = (state[18:0] == '0) ? 19'd1 : state[18:0];
+    want = {2'b00, check, 11'd0};
+    new_cookie(a);
+    if (a.tag !== want && unmapped)
+      fail($sformatf("rule: unmapped writes are ignored and send no snapshot; input rst_n, a write to 00c, an INIT; got T %h, expected %h",
+                     a.tag, want));
+    else if (a.tag !== want)
+      fail($sformatf("rule: G after rst_n is EPOCH x 4 XOR k0 XOR k1; input rst_n, an INIT; got T %h, expected %h",
+                     a.tag, want));
   endtask
 
   // rst_n held low while the register port works. EPOCH counts it, as reset_pulse does.
