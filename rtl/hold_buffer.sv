@@ -19,7 +19,7 @@ module hold_buffer
   input  logic                    in_await,
 
   // HELD-RECORD QUERY
-  input  logic [10:0]             hq_index,
+  input  logic [31:0]             hq_tag,           // tag of the next decision's first beat
   output logic                    hq_match,
 
   // GENERATED PACKETS
@@ -477,11 +477,27 @@ module hold_buffer
   end
 
   // HELD-RECORD QUERY
-  // A bundled COOKIE-ECHO's copy belongs to a record only once its cookie has passed.
-  always_comb begin
-    hq_match = pkt_open_q && !pkt_await_q && pkt_tag_q[10:0] == hq_index;
+  // The tag comes one cycle ahead of the decision that reads the match. Each compare is
+  // made against the tag its descriptor will hold in that cycle and registered, so the
+  // decision sees the full 32-bit compare through flag gating and an OR only. A bundled
+  // COOKIE-ECHO's copy belongs to a record only once its cookie has passed.
+  logic [HELD_DESC-1:0] hq_equal_q;
+  logic                 hq_pkt_equal_q;
+  logic                 hq_in_equal;
+
+  assign hq_in_equal = in_tag_now == hq_tag;
+
+  always_ff @(posedge clk) begin
     for (int d = 0; d < HELD_DESC; d++) begin
-      if (hd_valid_q[d] && !hd_await_q[d] && !hd_failed_q[d] && hd_tag_q[d][10:0] == hq_index) hq_match = 1'b1;
+      hq_equal_q[d] <= (in_commit && slot == 4'(d)) ? hq_in_equal : hd_tag_q[d] == hq_tag;
+    end
+    hq_pkt_equal_q <= in_valid ? hq_in_equal : pkt_tag_q == hq_tag;
+  end
+
+  always_comb begin
+    hq_match = pkt_open_q && !pkt_await_q && hq_pkt_equal_q;
+    for (int d = 0; d < HELD_DESC; d++) begin
+      if (hd_valid_q[d] && !hd_await_q[d] && !hd_failed_q[d] && hq_equal_q[d]) hq_match = 1'b1;
     end
   end
 

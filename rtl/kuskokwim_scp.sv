@@ -115,7 +115,7 @@ module kuskokwim_scp
   logic [31:0] touch_tag;
   logic        egress_full;
 
-  logic [10:0] hq_index;
+  logic [31:0] hq_tag;
   logic        hq_match;
 
   logic                    lane_valid;
@@ -410,7 +410,7 @@ module kuskokwim_scp
     .vd_crc_ok        (verdict_crc_ok),
     .vd_shape_ok      (verdict_shape_ok),
     .vd_bytes         (verdict_bytes),
-    .hq_index         (hq_index),
+    .hq_tag           (hq_tag),
     .hq_match         (hq_match),
     .out_valid        (lane_valid),
     .out_beat         (lane_beat),
@@ -563,7 +563,7 @@ module kuskokwim_scp
     .in_hold_id      (lane_hold_id),
     .in_cleared      (lane_cleared),
     .in_await        (lane_await),
-    .hq_index        (hq_index),
+    .hq_tag          (hq_tag),
     .hq_match        (hq_match),
     .gen_valid       (gen_valid),
     .gen_ready       (gen_ready),

@@ -39,7 +39,6 @@ module packet_classifier
   input  logic [13:0]             vd_bytes,
 
   // HELD-RECORD QUERY
-  output logic [10:0]             hq_index,
   input  logic                    hq_match,
 
   // DECISION FOR THE BEAT AT k+5
@@ -167,7 +166,6 @@ module packet_classifier
   assign dir = beat.user[0];
   assign first_beat = beat_valid && beat.first;
   assign last_beat = beat_valid && beat.last;
-  assign hq_index = vtag[10:0];
 
   // FIRST-BEAT DECISION
   logic  state_pending;

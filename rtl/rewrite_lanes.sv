@@ -44,8 +44,8 @@ module rewrite_lanes
   input  logic                    vd_shape_ok,
   input  logic [13:0]             vd_bytes,
 
-  // HELD-RECORD QUERY
-  output logic [10:0]             hq_index,
+  // HELD-RECORD QUERY (k+4, match at k+5)
+  output logic [31:0]             hq_tag,
   input  logic                    hq_match,
 
   // OUTPUT BEAT (k+7)
@@ -150,6 +150,10 @@ module rewrite_lanes
   logic  r5_valid;
   beat_t r5_beat;
 
+  // The hold buffer registers its compares, so it is asked with the tag of the beat that
+  // reaches the decision in the next cycle.
+  assign hq_tag = {delay_data_q[0][39:32], delay_data_q[0][47:40], delay_data_q[0][55:48], delay_data_q[0][63:56]};
+
   assign r5_valid = delay_valid_q[WALK_LATENCY-1];
   assign r5_beat = '{data: delay_data_q[1], keep: delay_side_q[WALK_LATENCY-1].keep,
                      last: delay_side_q[WALK_LATENCY-1].last, first: delay_side_q[WALK_LATENCY-1].first,
@@ -197,7 +201,6 @@ module rewrite_lanes
     .vd_crc_ok        (vd_crc_ok),
     .vd_shape_ok      (vd_shape_ok),
     .vd_bytes         (vd_bytes),
-    .hq_index         (hq_index),
     .hq_match         (hq_match),
     .cur_route        (cur_route),
     .cur_mode         (cur_mode),
