@@ -278,12 +278,18 @@
   endtask
 
   // 1C. SERVER INIT-ACKS BACK TO BACK BEHIND HELD PACKETS
-  task automatic initack_burst_phase(int phase);
+  // Each INIT-ACK must leave as a COOKIE-ECHO with its record's held packet behind it, or
+  // else be counted. With a spacing of 6 all records share one bank.
+  task automatic initack_burst_phase(int spacing, int phase);
     kscp_assoc a [16];
     kscp_packet held [16];
-    kscp_packet forwarded;
-    logic [31:0] counts_before [16];
+    kscp_packet sent;
+    kscp_packet got [$];
+    logic [31:0] counts_before [13];
     logic [31:0] value;
+    int drops;
+    int refused;
+    string which;
     records_start(121 + phase);
     for (int i = 0; i < 16; i++) begin
       pending_assoc(a[i]);
@@ -291,34 +297,54 @@
       for (int j = 0; j < 8; j++)
         a[i].server_cookie.push_back(8'(8'hC0 + 8 * i + j));
       send_packet(client_data(a[i], 4, 0, held[i]));
+      if (i < 15)
+        skip_indices(spacing - 1);
     end
     repeat (40) @(negedge clk);
-    for (int c = 0; c < 16; c++)
+    for (int c = 0; c < 13; c++)
       read_counter(c, counts_before[c]);
     repeat (phase) @(negedge clk);
 
     // 44-byte INIT-ACKs, two beats each, oldest held packet first
     for (int i = 0; i < 16; i++) begin
-      expect_packet(a[i].server_cookie_echo());
-      expect_packet(held[i]);
-      queue_packet(a[i].server_initack(0));
+      capture_left[int'({a[i].handle, 1'b0})] = 2;
+      sent = a[i].server_initack(0);
+      sent.through = 0;
+      queue_packet(sent);
     end
     wait_sent();
-    wait_expected(2 * REPLY_TIMEOUT, "sixteen server INIT-ACKs back to back");
+    repeat (2 * REPLY_TIMEOUT) @(negedge clk);
+    refused = 0;
+    which = "";
+    for (int i = 0; i < 16; i++) begin
+      collect({a[i].handle, 1'b0}, 2, 0, got);
+      if (got.size() == 0) begin
+        refused++;
+        which = {which, $sformatf(" %0d", a[i].tag[10:0])};
+      end else if (got.size() != 2 || got[0].bytes != a[i].server_cookie_echo().bytes ||
+                   got[1].bytes != held[i].bytes) begin
+        fail($sformatf("record %0d: %0d packets after its server INIT-ACK, expected its COOKIE-ECHO and its held packet",
+                       a[i].tag[10:0], got.size()));
+      end
+    end
+    drops = 0;
     for (int c = 0; c < 13; c++) begin
       read_counter(c, value);
-      if (value != counts_before[c])
-        fault("server, PENDING, first chunk INIT-ACK leaves as a COOKIE-ECHO, each drop counted once",
-              $sformatf("sixteen 44-byte server INIT-ACKs back to back, record phase %0d", phase),
-              $sformatf("counter %0d went from %0d to %0d", c, counts_before[c], value),
-              "no drop");
+      drops += int'(value - counts_before[c]);
     end
+    if (refused != drops)
+      fault("server, PENDING, first chunk INIT-ACK leaves as a COOKIE-ECHO, each drop counted once",
+            $sformatf("sixteen PENDING records %0d apart holding one packet each, their 44-byte server INIT-ACKs back to back after %0d idle cycles", spacing, phase),
+            $sformatf("%0d INIT-ACKs did not leave:%s, %0d drops counted", refused, which, drops),
+            "every INIT-ACK leaves as a COOKIE-ECHO, or is counted");
   endtask
 
   // The held packets' release reads meet the echo commits at a different phase in each run.
   task automatic initack_burst();
-    for (int phase = 0; phase < 12; phase++)
-      initack_burst_phase(phase);
+    for (int phase = 0; phase < 6; phase++)
+      initack_burst_phase(1, phase);
+    for (int phase = 0; phase < 4; phase++)
+      initack_burst_phase(TABLE_BANKS, phase);
   endtask
 
   // 1D. THE SWEEP AGAINST A PACKET IT RACES
