@@ -89,7 +89,9 @@
    "+test=resets",
    "+test=sweep",
    "+test=resetepoch",
-   "+test=resetboth"
+   "+test=resetboth",
+   "+test=records",
+   "+test=ports"
   ]
  },
  "spec": "doc/spec.rst",

@@ -3005,12 +3005,34 @@ module kuskokwim_scp_tb;
     check_counters();
   endtask
 
-  // Directed tests of the repaired faults, each run by its own name
+  // Directed tests of the repaired faults, each run by its own name. Each file's tests run
+  // in a process of their own, started from the main one: the simulator inlines every
+  // task call into its process, and one process holding them all took the C++ compiler
+  // over 20 minutes.
+  event extra_start;
+  bit   records_found;
+  bit   records_done;
+  bit   ports_found;
+  bit   ports_done;
+
   `include "tests_records.svh"
   `include "tests_ports.svh"
 
+  initial begin : records_process
+    @(extra_start);
+    records_tests(test_name, records_found);
+    records_done = 1;
+  end
+
+  initial begin : ports_process
+    @(extra_start);
+    wait (records_done);
+    if (!records_found)
+      ports_tests(test_name, ports_found);
+    ports_done = 1;
+  end
+
   initial begin : main
-    bit found;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     latency_on = 1;
@@ -3037,10 +3059,9 @@ module kuskokwim_scp_tb;
       "mixedflood400":   test_mixedflood(400);
       "mixedfloodreset": test_mixedflood(BACKLOG_RESET, 0);
       default: begin
-        records_tests(test_name, found);
-        if (!found)
-          ports_tests(test_name, found);
-        if (!found)
+        -> extra_start;
+        wait (ports_done);
+        if (!records_found && !ports_found)
           fail({"unknown test ", test_name});
       end
     endcase

@@ -29,7 +29,7 @@ while [ $# -gt 0 ]; do
 done
 mkdir -p "$work"
 [ -n "$tests" ] || tests="workload initflood handshake losses collide attack backpressure regs resets sweep
-  resetepoch resetboth mixedflood mixedflood401 mixedflood400 mixedfloodreset"
+  resetepoch resetboth mixedflood mixedflood401 mixedflood400 mixedfloodreset records ports"
 
 # FILE LIST
 if [ -z "$rtl_list" ]; then
