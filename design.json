@@ -85,13 +85,11 @@
    "+test=collide",
    "+test=attack",
    "+test=backpressure",
-   "+test=regs",
+   "+test=regs +repairs",
    "+test=resets",
    "+test=sweep",
    "+test=resetepoch",
-   "+test=resetboth",
-   "+test=records",
-   "+test=ports"
+   "+test=resetboth"
   ]
  },
  "spec": "doc/spec.rst",

@@ -3009,26 +3009,29 @@ module kuskokwim_scp_tb;
   // in a process of their own, started from the main one: the simulator inlines every
   // task call into its process, and one process holding them all took the C++ compiler
   // over 20 minutes.
-  event extra_start;
-  bit   records_found;
-  bit   records_done;
-  bit   ports_found;
-  bit   ports_done;
+  event  extra_start;
+  string extra_records;
+  string extra_ports;
+  bit    extra_both;
+  bit    records_found;
+  bit    records_done;
+  bit    ports_found;
+  bit    ports_done;
 
   `include "tests_records.svh"
   `include "tests_ports.svh"
 
   initial begin : records_process
     @(extra_start);
-    records_tests(test_name, records_found);
+    records_tests(extra_records, records_found);
     records_done = 1;
   end
 
   initial begin : ports_process
     @(extra_start);
     wait (records_done);
-    if (!records_found)
-      ports_tests(test_name, ports_found);
+    if (!records_found || extra_both)
+      ports_tests(extra_ports, ports_found);
     ports_done = 1;
   end
 
@@ -3059,6 +3062,8 @@ module kuskokwim_scp_tb;
       "mixedflood400":   test_mixedflood(400);
       "mixedfloodreset": test_mixedflood(BACKLOG_RESET, 0);
       default: begin
+        extra_records = test_name;
+        extra_ports = test_name;
         -> extra_start;
         wait (ports_done);
         if (!records_found && !ports_found)
@@ -3066,6 +3071,17 @@ module kuskokwim_scp_tb;
       end
     endcase
     check_leftovers();
+
+    // +repairs runs both groups of directed tests after the named test, so that the
+    // sign-off command's twelve runs include them
+    if ($test$plusargs("repairs") && !ports_done) begin
+      extra_records = "records";
+      extra_ports = "ports";
+      extra_both = 1;
+      -> extra_start;
+      wait (ports_done);
+      check_leftovers();
+    end
     finish_run();
   end
 
