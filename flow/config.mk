@@ -47,11 +47,17 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_CHANNEL_UM = 8.0
 export MACRO_STACK_GAP_UM = 0.48
 # Placement guides (flow/macros.tcl): global placement keeps the table's two pin
-# channels at most 40% full and a 10.8 um band under the hold and egress macros at most
-# 50%, leaving tracks for the wires that pass there (run 12).
-export MACRO_BAND_UM = 10.8
+# channels at most 40% full, a 21.6 um band under the hold and egress macros and the
+# pocket under the descriptor ring's pair at most 50%, leaving tracks for the wires that
+# pass there (run 12). The hold macros' 256 read data nets run east under the egress
+# macros to the hold unit's output registers. After the function repairs added 6% cells,
+# the 10.8 um band alone left both revisions one track over on three to five edges at
+# the end of global routing, most of them in and below the pocket. The wider band and
+# the pocket guide took that to one edge on each revision.
+export MACRO_BAND_UM = 21.6
 export MACRO_CHANNEL_DENSITY = 40
 export MACRO_BAND_DENSITY = 50
+export MACRO_POCKET_DENSITY = 50
 # Revision B also holds its two egress pin channels to 40% cells in global placement.
 # In run 12 B's global route kept one track over on an edge of the first egress
 # channel, whose cells filled 73% to 81% of it beside the pins of two macros. With the

@@ -4,3 +4,14 @@
 # pass over, with no pin to reach. Run 07's detailed routing finished without a
 # violation where global routing had filled 8 of the 9 M6 tracks of a gcell.
 set_global_routing_layer_adjustment M6 0.10
+
+# M2 AND M4 RESERVE
+# The hold macros' 256 read-data nets run east under the hold and egress macros to the
+# hold unit's output registers, on M2 and M4 beside the cells there. With the 6% more
+# cells of the function repairs, the placement guides (flow/macros.tcl) took the edges
+# left over capacity at the end of global routing from 3 and 5 to one on each revision,
+# each a track over the platform's 25% reserve with free tracks left. A reserve of 20%
+# on these two layers ended both at none, and detailed routing then finished without a
+# violation (run 23).
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M4 0.20

@@ -111,6 +111,12 @@ set band [expr {$::env(MACRO_BAND_UM)}]
 set band_top [expr {$core_top - $buffer_height}]
 placement_guide "band under the hold and egress macros" [expr {$core_right - 4 * $pair_width}] \
   [expr {$band_top - $band}] $core_right $band_top $::env(MACRO_BAND_DENSITY)
+# The pocket under the descriptor ring's pair, between the hold pair and the egress
+# macros, is walled by macros on three sides, so every wire of its cells leaves to the
+# south. The CRC registers and trees of the hold and egress units filled it to 70-90%,
+# and the edges across its lower part stayed a track over in global routing.
+placement_guide "pocket under the descriptor ring" [expr {$core_right - 3 * $pair_width}] $band_top \
+  [expr {$core_right - 2 * $pair_width}] $ring_y $::env(MACRO_POCKET_DENSITY)
 # Revision B's egress pin channels, where its cells stood densest beside the pins of two
 # macros (see flow/config.mk).
 if {[info exists ::env(MACRO_EGRESS_CHANNEL_DENSITY)] && $::env(MACRO_EGRESS_CHANNEL_DENSITY) ne ""} {
