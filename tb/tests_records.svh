@@ -418,6 +418,43 @@
       sweep_race_pending(offset);
   endtask
 
+  // 1E. A RETRANSMITTED COOKIE-ECHO AGAINST LOOKUPS OF ITS BANK
+  // The COOKIE-ECHO is followed by one-beat DATA of an OPEN record in the same bank, so
+  // that its echo change meets a lookup of that bank in every cycle and must wait.
+  task automatic echo_behind_lookups();
+    kscp_assoc owner;
+    kscp_assoc a;
+    kscp_packet sent;
+    kscp_packet forwarded;
+    kscp_packet reply;
+    records_start(104);
+    open_assoc(owner);
+    skip_indices(TABLE_BANKS - 1);
+    pending_assoc(a);
+    if (a.tag[10:0] % TABLE_BANKS != owner.tag[10:0] % TABLE_BANKS)
+      fail($sformatf("records %0d and %0d are not in one bank", owner.tag[10:0], a.tag[10:0]));
+
+    captured[int'({a.handle, 1'b0})].delete();
+    capture_left[int'({a.handle, 1'b0})] = 1;
+    queue_packet(a.client_cookie_echo());
+    for (int n = 0; n < 80; n++) begin
+      sent = client_data(owner, 4, 1, forwarded);
+      expect_packet(forwarded);
+      queue_packet(sent);
+    end
+    wait_sent();
+    wait_expected(REPLY_TIMEOUT, "80 one-beat client DATA of an OPEN record behind a COOKIE-ECHO");
+    wait_capture({a.handle, 1'b0}, REPLY_TIMEOUT, reply);
+    capture_left[int'({a.handle, 1'b0})] = 0;
+    if (reply == null)
+      fault("Association handshake, a retransmitted COOKIE-ECHO of a PENDING record sends the INIT again with the next attempt",
+            $sformatf("repeated COOKIE-ECHO of PENDING record %0d, then 80 one-beat client DATA of OPEN record %0d in the same bank",
+                      a.tag[10:0], owner.tag[10:0]),
+            "no INIT toward the server", "an INIT toward the server with attempt 1");
+    else
+      void'(server_init_fits(a, reply, 1));
+  endtask
+
   // 2A. A PACKET RIGHT BEHIND A COOKIE-ECHO THAT NAMES ITS INDEX
   task automatic forged_echo(kscp_assoc a, output kscp_packet echo);
     echo = a.client_cookie_echo();
@@ -761,6 +798,36 @@
             "released after the COOKIE-ECHO toward the server");
   endtask
 
+  // 2F. A RECORD TAKEN AT THE ALLOCATOR'S NEXT INDEX
+  // The bench signs a cookie for the index the allocator offers next, and its
+  // COOKIE-ECHO takes that record. The next INIT must get the free index after it.
+  task automatic taken_hint();
+    kscp_assoc a;
+    kscp_assoc next;
+    logic [10:0] taken;
+    bit ok;
+    records_start(191);
+    peer_handles++;
+    a = new_assoc(16'h0100 + peer_handles);
+    peer_init(a, key_value[0], 0, 1, ok);
+    taken = a.tag[10:0] + 11'd1;
+    a.tag[10:0] = taken;
+    sign_cookie(a, key_value[0]);
+    peer_echo(a, 0, ok);
+    if (!ok)
+      fail($sformatf("COOKIE-ECHO signed by the bench for index %0d: no INIT to the server", taken));
+    record_held[taken] = 1;               // allocated ahead of the bench's index model
+
+    peer_handles++;
+    next = new_assoc(16'h0100 + peer_handles);
+    peer_init(next, key_value[0], 0, 1, ok);
+    if (next.tag[10:0] != taken + 11'd1)
+      fault("Association handshake, the index of an INIT is the next free record found by the search",
+            $sformatf("a valid COOKIE-ECHO allocating index %0d, the next free one, then a client INIT", taken),
+            $sformatf("an INIT-ACK for index %0d", next.tag[10:0]),
+            $sformatf("index %0d", taken + 11'd1));
+  endtask
+
   // NAMES
   task automatic records_tests(string name, output bit found);
     found = 1;
@@ -769,21 +836,25 @@
       "touch_burst":   touch_burst();
       "initack_burst": initack_burst();
       "sweep_race":    sweep_race();
+      "echo_behind_lookups": echo_behind_lookups();
       "echo_shadow":   echo_shadow();
       "held_query":    held_query();
       "held_sack":     held_sack();
       "held_order":    held_order();
       "early_verdict": early_verdict();
+      "taken_hint":    taken_hint();
       "records": begin
         commit_burst();
         touch_burst();
         initack_burst();
         sweep_race();
+        echo_behind_lookups();
         echo_shadow();
         held_query();
         held_sack();
         held_order();
         early_verdict();
+        taken_hint();
       end
       default: found = 0;
     endcase
