@@ -58,16 +58,14 @@ export MACRO_BAND_UM = 21.6
 export MACRO_CHANNEL_DENSITY = 40
 export MACRO_BAND_DENSITY = 50
 export MACRO_POCKET_DENSITY = 50
-# Revision B also holds its two egress pin channels to 40% cells in global placement.
+# Both revisions hold their two egress pin channels to 40% cells in global placement.
 # In run 12 B's global route kept one track over on an edge of the first egress
-# channel, whose cells filled 73% to 81% of it beside the pins of two macros. With the
-# guide, B's global routing ended with no overflow (from 2 gcell edges); on A the same
-# guide took the end of global routing from none to 3 edges, so A lays none (run 15).
-# Without it, B's first egress channel stayed one track over through all ten clean-up
-# sessions at the end of global routing (flow/global_route_post.tcl, run 16).
-MACRO_EGRESS_CHANNEL_DENSITY_a =
-MACRO_EGRESS_CHANNEL_DENSITY_b = 40
-export MACRO_EGRESS_CHANNEL_DENSITY = $(MACRO_EGRESS_CHANNEL_DENSITY_$(REVISION))
+# channel, whose cells filled 73% to 81% of it beside the pins of two macros, and the
+# guide cleared it; on A it then took the end of global routing from none to 3 edges,
+# so A laid none from run 15. After the function repairs A's global routing ended with
+# 2 edges a track over at the top of its first egress channel, and with the guide with
+# none (run 23).
+export MACRO_EGRESS_CHANNEL_DENSITY = 40
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54

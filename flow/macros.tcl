@@ -117,7 +117,7 @@ placement_guide "band under the hold and egress macros" [expr {$core_right - 4 *
 # and the edges across its lower part stayed a track over in global routing.
 placement_guide "pocket under the descriptor ring" [expr {$core_right - 3 * $pair_width}] $band_top \
   [expr {$core_right - 2 * $pair_width}] $ring_y $::env(MACRO_POCKET_DENSITY)
-# Revision B's egress pin channels, where its cells stood densest beside the pins of two
+# The egress pin channels, where the cells stood densest beside the pins of two
 # macros (see flow/config.mk).
 if {[info exists ::env(MACRO_EGRESS_CHANNEL_DENSITY)] && $::env(MACRO_EGRESS_CHANNEL_DENSITY) ne ""} {
   set x [expr {$core_right - 2 * $pair_width + $buffer_width}]
