@@ -118,7 +118,7 @@ signoff: signoff-a signoff-b checks
 checks:
 	$(MAKE) check-xprop
 	for revision in a b; do \
-		$(MAKE) check-scan check-slvt check-util check-clocks check-gating REVISION=$$revision || exit 1; \
+		$(MAKE) check-scan check-slvt check-util-listed check-clocks check-gating REVISION=$$revision || exit 1; \
 	done
 	$(MAKE) check-pins
 
