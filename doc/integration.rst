@@ -14,11 +14,11 @@ each revision's final DEF, its scan chain list, its hand-off views and
 ``runs/signoff.csv``, and are written again whenever the layouts change. Each names
 the run whose layouts it was made from.
 
-The tables below were made from run 18's layouts (``make integration-tables
-LAYOUT_RUN=18`` on its build, after ``make handoff`` for each revision, whose views read
-back 23 of 23 on each). Release 1.2 hands over these layouts. Releases 1.1 and 1.0 hand
-over the views of run 16's and run 12's layouts; their tables are those of their
-commits (de27a50 and 8741e88).
+The tables below were made from run 23's layouts (``make integration-tables
+LAYOUT_RUN=23`` on its build, after ``make handoff`` for each revision, whose views read
+back 23 of 23 on each), which no release holds yet. Release 1.2 hands over run 18's
+layouts, and releases 1.1 and 1.0 those of runs 16 and 12; their tables are those of
+their commits (b9d3132, de27a50 and 8741e88).
 
 Outline
 -------
@@ -132,9 +132,9 @@ neighbour meets its budget when its own registers are clocked at that mean arriv
 The hand-off constraints (``kuskokwim_scp_REVISION.MODE.CORNER.sdc``) carry the same
 budgets as plain numbers that count from the clock's edge at the block's pin, with
 an ideal edge there. The mean arrival is added to every input delay and taken off
-every output delay. On revision A of run 18 at SS, for example, the mean arrival of
-``clk`` is 330.1 ps, so ingress reads ``set_input_delay -clock clk -max 730.1`` for its
-budget of 400 ps, and egress ``set_output_delay -clock clk -max 169.9`` for 500 ps.
+every output delay. On revision A of run 23 at SS, for example, the mean arrival of
+``clk`` is 302.0 ps, so ingress reads ``set_input_delay -clock clk -max 702.0`` for its
+budget of 400 ps, and egress ``set_output_delay -clock clk -max 198.0`` for 500 ps.
 The arrival differs by corner, so there is one file for each mode and corner, and
 each states its arrivals in its first lines:
 
@@ -196,12 +196,13 @@ registers (min 0) up to 4.5 ns after it (max), against ``clk`` for the ``clk`` d
 and against ``cfg_clk`` for the ``cfg_clk`` domain, so that the turn from shift to
 capture meets the shift clocks at 100 MHz. The block's constraints hold ``scan_en`` by
 case analysis, so sign-off does not time it. The flow gives it that budget after clock
-tree synthesis, repairs its hold, and stops if it misses a setup or hold check with the
-shift mode's clocks. The tree's insertion delay from the pin and the slack below were
-measured at that stage, with estimated wires, on the layouts of both revisions built
-from commit 2ebafd2 (the earliest arrival at FF, the latest at SS).
+tree synthesis, repairs its hold there, and checks it again on the routed layout with
+its extracted wires, stopping on a missed setup or hold check with the shift mode's
+clocks. The tree's insertion delay from the pin and the slack below are those of the
+routed layouts of run 23 (the earliest arrival at FF, the latest at SS, and the worst
+slack over both clocks and corners).
 
-.. list-table:: ``scan_en`` after clock tree synthesis (ps)
+.. list-table:: ``scan_en`` on the routed layouts of run 23 (ps)
    :header-rows: 1
 
    * - revision
@@ -210,15 +211,15 @@ from commit 2ebafd2 (the earliest arrival at FF, the latest at SS).
      - setup slack
      - hold slack
    * - A
-     - 23,629
-     - 62 to 1,298
-     - 3,970
-     - 21
+     - 25,560
+     - 63 to 1,415
+     - 3,862
+     - 25
    * - B
-     - 23,627
-     - 52 to 1,248
-     - 3,791
-     - 18
+     - 25,558
+     - 60 to 1,376
+     - 3,894
+     - 24
 
 These are not the figures of a released layout.
 
@@ -236,25 +237,20 @@ in the hand-off netlists, with the spare flops in the chain tables above, so the
 chip's netlist and test patterns must keep them. The specification's Spare cells
 section gives the grid and how a change takes a spare.
 
-Release 1.3
------------
+Layouts after release 1.2
+-------------------------
 
-Release 1.3 is release 1.2 with one late change made in the metal layers: a
-BACKLOG_THRESHOLD above 400 acts as 400 (interface, BACKLOG_THRESHOLD). The chip sees
-no other change:
+The sources after release 1.2 carry the BACKLOG_THRESHOLD bound and the repairs of
+faults found in simulation (the interface document describes the behaviour), and
+run 23 laid both revisions out anew from them. No release holds these layouts yet.
+For the chip they differ from 1.2 as follows:
 
-- The outline, every pin's shape and place, the cells and their places, fill and taps
-  included, and the clock tree are 1.2's on both revisions.
-- The abstract LEF's pins and the Liberty views at SS, TT and FF match 1.2's, within
-  0.5 ps or 1% of extraction noise. The LEF's obstructions change only around the new
-  wires.
-- Eight spare gates of two groups now carry logic on each revision (A ``spare_g40``
-  and ``spare_g15``, B ``spare_g50`` and ``spare_g15``), and 17 nets are wired anew.
-  The netlist keeps every cell name, so the chains and test patterns stand. No spare
-  flop was taken.
-- Software that keeps BACKLOG_THRESHOLD at 400 or below sees no change. A value above
-  400 still reads back as written, but INITs are admitted as at 400, so more of them
-  are dropped as ``init_busy`` under a flood and ingress stays at one beat per cycle.
+- The outline and every pin's shape and place are 1.2's on both revisions.
+- The netlist, the placement, the clock tree and the scan chains are new, so the
+  hand-off views, the chain tables and any test patterns must be taken again.
+- A BACKLOG_THRESHOLD above 400 acts as 400 and still reads back as written.
+- Ingress is also held back while the commit unit's request queues fill, which a
+  burst of one-beat packets that change records can cause (interface, Both streams).
 
 Power
 -----
@@ -350,8 +346,8 @@ Software rules
   gives.
 - On releases up to 1.2, keep BACKLOG_THRESHOLD at 400 or below (384 after reset).
   Above 400 a flood of INITs mixed with forwarded traffic can fill the egress buffer to
-  the point where ingress is held back, below one beat per cycle. From release 1.3 on
-  a higher value acts as 400.
+  the point where ingress is held back, below one beat per cycle. In the layouts of
+  run 23 a higher value acts as 400.
 
 Differences between A and B
 ---------------------------
@@ -359,13 +355,13 @@ Differences between A and B
 - Outline: B's die is lower by a strip taken from the logic band (8.64 um since run 11),
   and its macro row sits that much lower. Width, origin, the south edge and every
   pin are the same.
-- Utilization: 52.7% at the start and 59.6% after routing in A, 56.9% and 64.5% in
-  B (run 18), spare cells included.
+- Utilization: 56.7% at the start and 64.1% after routing in A, 61.3% and 69.9% in
+  B (run 23), spare cells included.
 - Bumps: the grid is centred on each core, with five rows over A and four over B (see
   the generated supply table).
 - Timing: the netlists differ in their buffers and clock trees, so the Liberty views,
   the clock arrivals and the hand-off constraints differ. Both met every corner in
-  the sign-off of run 18, A with 49.4 ps of setup slack at SS and B with 62.2 ps.
+  the sign-off of run 23, A with 44.1 ps of setup slack at SS and B with 34.3 ps.
 - Spare cells: 55 groups in A and 54 in B, on the same grid but for the groups that
   the macro row's lower edge moves.
 - The scan chains have the same lengths but a different order of registers.

@@ -50,6 +50,8 @@ run   what                        reached      WNS     TNS    hold   overflow  D
 21    threshold change proved     equivalence  -       -      -      -         -      -
 22    threshold change on A       GDS, OPEN    +49.4   0      +15.1  -         0      17,356
 22    threshold change on B       GDS, OPEN    +62.2   0      +15.6  -         0      17,399
+23    repairs, sign-off of A      GDS          +44.1   0      +15.6  0         0      18,681
+23    repairs, sign-off of B      GDS          +34.3   0      +14.6  0         0      18,853
 ====  ==========================  ===========  ======  =====  =====  ========  =====  ======
 
 Run 14's rows marked v1.0 are commit 8741e88, tagged ``v1.0``; run 17's rows are commit
@@ -58,7 +60,9 @@ are the late change on 1.2's layouts (commit 900cafb), metal-only, with no globa
 of its own; OPEN is the verdict with one 'tool:' row pending. Run 21 (commit 0a542d3)
 rebuilt those layouts byte for byte and proved them equal to the patched RTL with the
 project's equivalence checker; the sign-off item stays open. Run 22 (commit b20317a)
-ran ``make signoff`` whole again with those proofs among the own checks.
+ran ``make signoff`` whole again with those proofs among the own checks. Run 23's rows
+(commit 592d717) are the new layouts of the repaired RTL, which carries the threshold
+bound, signed off with ``--record``.
 
 \* estimates of the synthesis tool before layout, ideal clocks; in run 08, the whole
 sign-off of the first gated B (before the reset epoch, its RTL check failed on a layout
