@@ -25,7 +25,7 @@ BENCH_MISSES_WORK ?= build/bench_misses
 
 bench-misses:
 	for test in $(BENCH_MISSES); do rm -f $(BENCH_MISSES_WORK)/$$test.log; done
-	tb/run_bench.sh --work $(BENCH_MISSES_WORK) $(BENCH_MISSES) || true
+	$(if $(strip $(BENCH_MISSES)),tb/run_bench.sh --work $(BENCH_MISSES_WORK) $(BENCH_MISSES) || true,@echo "bench-misses: no listed miss")
 	@failed=0; \
 	for test in $(BENCH_MISSES); do \
 		log=$(BENCH_MISSES_WORK)/$$test.log; \
