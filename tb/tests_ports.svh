@@ -464,6 +464,95 @@
     end
   endtask
 
+  // A write of KEY0_0 clears key 0's valid bit while two INITs one idle cycle apart are
+  // signed, the second waiting for the first's MAC. Each INIT is answered under the
+  // old key or dropped as init_no_key, and none is signed with the new word 0.
+  task automatic init_key_write();
+    kscp_assoc a [2];
+    kscp_packet reply;
+    logic [127:0] key;
+    logic [127:0] invalid_key;
+    logic [31:0] no_key_before;
+    logic [31:0] no_key_after;
+    longint raised;
+    longint last_beat;
+    bit covered [17];
+    int offset;
+    int dropped;
+    string which [2];
+    string what;
+    configure(89, 0);
+    key = key_value[0];
+    invalid_key = {key[127:32], ~key[31:0]};
+    which = '{"first", "second"};
+
+    // offsets run from -2 to 18, which covers both INITs answered and both dropped
+    for (int delay = 5; delay <= 25; delay++) begin
+      for (int i = 0; i < 2; i++) begin
+        peer_handles++;
+        a[i] = new_assoc(16'h0100 + peer_handles);
+        capture_left[int'({a[i].handle, 1'b1})] = 1;
+        captured[int'({a[i].handle, 1'b1})].delete();
+      end
+      read_counter(port_counter("init_no_key"), no_key_before);
+
+      // cfg_req rises on the cfg_clk falling edge after the one the write is posted at
+      @(negedge cfg_clk);
+      fork
+        cfg_write(REG_KEY0, invalid_key[31:0]);
+        begin
+          @(posedge cfg_req);
+          raised = cycle;
+        end
+        begin
+          repeat (delay) @(negedge clk);
+          queue_packet(a[0].client_init());
+          queue_gap(1);
+          queue_packet(a[1].client_init());
+          wait_sent();
+          last_beat = last_in;
+        end
+      join
+      offset = int'(last_beat - raised);
+      if (offset >= 0 && offset < 17)
+        covered[offset] = 1;
+      what = $sformatf("rule: no INIT is signed with an invalid key; input key 0 valid and active, KEY0_0 written with a new value, two client INITs one idle cycle apart, the second's last beat taken %0d clk cycles after cfg_req rose",
+                       offset);
+
+      dropped = 0;
+      for (int i = 0; i < 2; i++) begin
+        wait_capture({a[i].handle, 1'b1}, 300, reply);
+        if (reply == null) begin
+          dropped++;
+        end else if (!is_slice_initack(reply) || reply.get32(4) != a[i].client_tag ||
+                     reply.get8(52) >> 7 != 0) begin
+          fail($sformatf("%s; got for the %s INIT %s, expected an INIT-ACK under key 0 or init_no_key",
+                         what, which[i], packet_head(reply)));
+        end else if (initack_mac_field(reply) == initack_mac(reply, invalid_key)) begin
+          fail($sformatf("%s; got for the %s INIT an INIT-ACK whose MAC %h is that of key 0 with the new word 0, expected the old key's MAC %h or init_no_key",
+                         what, which[i], initack_mac_field(reply), initack_mac(reply, key)));
+        end else if (initack_mac_field(reply) != initack_mac(reply, key)) begin
+          fail($sformatf("%s; got for the %s INIT an INIT-ACK with MAC %h, expected the old key's MAC %h or init_no_key",
+                         what, which[i], initack_mac_field(reply), initack_mac(reply, key)));
+        end
+        capture_left[int'({a[i].handle, 1'b1})] = 0;
+      end
+      read_counter(port_counter("init_no_key"), no_key_after);
+      if (no_key_after - no_key_before != dropped)
+        fail($sformatf("%s; got %0d INITs unanswered and init_no_key +%0d, expected each unanswered INIT counted as init_no_key",
+                       what, dropped, no_key_after - no_key_before));
+      if (verbose)
+        $display("init_key_write: offset %0d, %0d of 2 INITs dropped", offset, dropped);
+
+      write_key(0, key);
+      wait_snapshot();
+    end
+    foreach (covered[i])
+      if (!covered[i])
+        fail($sformatf("init_key_write: no run with the second INIT's last beat %0d cycles after cfg_req rose",
+                       i));
+  endtask
+
   // REGISTER PORT
 
   task automatic read_data_zero();
@@ -623,12 +712,12 @@
   endtask
 
   // TEST LIST
-  string port_test_names [12] = '{"zero_tag_cookie_echo", "zero_tag_shutdown_ack",
+  string port_test_names [13] = '{"zero_tag_cookie_echo", "zero_tag_shutdown_ack",
                                   "server_abort_after_chunk", "init_zero_fields",
                                   "failed_echo_counted_once", "generated_share",
                                   "shutdown_against_cookie_ack", "key_past_check",
-                                  "read_data_zero", "writes_without_change", "status_bit4",
-                                  "status_bit5"};
+                                  "init_key_write", "read_data_zero",
+                                  "writes_without_change", "status_bit4", "status_bit5"};
 
   task automatic run_port_test(string name);
     case (name)
@@ -640,6 +729,7 @@
       "generated_share":             generated_share();
       "shutdown_against_cookie_ack": shutdown_against_cookie_ack();
       "key_past_check":              key_past_check();
+      "init_key_write":              init_key_write();
       "read_data_zero":              read_data_zero();
       "writes_without_change":       writes_without_change();
       "status_bit4":                 status_bit4();

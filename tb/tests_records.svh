@@ -455,6 +455,101 @@
       void'(server_init_fits(a, reply, 1));
   endtask
 
+  // 1F. TWO SERVER INIT-ACKS AMID LINE-RATE TRAFFIC
+  // Records O[b] are OPEN, one in each bank, so that the one-beat DATA behind the pair
+  // can always go to A's bank. Ingress may only stall for a counted bank steal here:
+  // the egress buffer stays nearly empty and only two packets change records.
+  task automatic initack_pair_case(kscp_assoc r, kscp_assoc owners [TABLE_BANKS], int beats,
+                                   int idle_cycles, int short_packets, output int stalls,
+                                   output int steals);
+    kscp_assoc a;
+    kscp_assoc b;
+    kscp_assoc owner;
+    kscp_packet forwarded;
+    logic [31:0] steals_before;
+    longint stalls_before;
+    pending_assoc(a);
+    pending_assoc(b);
+    owner = owners[a.tag[10:0] % TABLE_BANKS];
+
+    // 44 bytes at two beats, 32 more for each further beat
+    a.server_cookie.delete();
+    b.server_cookie.delete();
+    for (int j = 0; j < 32 * beats - 56; j++) begin
+      a.server_cookie.push_back(8'(8'h40 + j));
+      b.server_cookie.push_back(8'(8'h80 + j));
+    end
+
+    read_counter(COUNT_BANK_STEAL, steals_before);
+    stalls_before = stall_cycles;
+    for (int n = 0; n < 6; n++) begin
+      queue_packet(client_data(r, 100, 1, forwarded));
+      expect_packet(forwarded);
+    end
+    expect_packet(a.server_cookie_echo());
+    queue_packet(a.server_initack(0));
+    if (idle_cycles > 0)
+      queue_gap(idle_cycles);
+    expect_packet(b.server_cookie_echo());
+    queue_packet(b.server_initack(0));
+    for (int n = 0; n < short_packets; n++) begin
+      queue_packet(client_data(owner, 4, 1, forwarded));
+      expect_packet(forwarded);
+    end
+    for (int n = 0; n < 10; n++) begin
+      queue_packet(client_data(r, 100, 1, forwarded));
+      expect_packet(forwarded);
+    end
+    wait_sent();
+    stalls = int'(stall_cycles - stalls_before);
+    read_counter(COUNT_BANK_STEAL, counter_value);
+    steals = int'(counter_value - steals_before);
+    wait_expected(REPLY_TIMEOUT, "traffic around two server INIT-ACKs");
+  endtask
+
+  // All 84 cases: INIT-ACKs of 2 to 4 beats, 0 to 3 idle cycles apart, 0 to 6 one-beat
+  // DATA behind them.
+  task automatic initack_pair_line_rate();
+    kscp_assoc r;
+    kscp_assoc owners [TABLE_BANKS];
+    int stalls;
+    int steals;
+    int failed;
+    string which;
+    records_start(105);
+    for (int i = 0; i < TABLE_BANKS; i++)
+      open_assoc(owners[i]);
+    for (int i = 0; i < TABLE_BANKS; i++)
+      if (owners[i].tag[10:0] % TABLE_BANKS != i)
+        fail($sformatf("OPEN record %0d is not in bank %0d", owners[i].tag[10:0], i));
+    open_assoc(r);
+
+    failed = 0;
+    which = "";
+    for (int beats = 2; beats <= 4; beats++)
+      for (int idle_cycles = 0; idle_cycles <= 3; idle_cycles++)
+        for (int short_packets = 0; short_packets <= 6; short_packets++) begin
+          initack_pair_case(r, owners, beats, idle_cycles, short_packets, stalls, steals);
+          if (verbose || stalls > 0)
+            $display("INIT-ACK pair of %0d beats, %0d idle cycles apart, %0d one-beat DATA behind: %0d stall cycles, bank_steal +%0d",
+                     beats, idle_cycles, short_packets, stalls, steals);
+          if (stalls > steals) begin
+            failed++;
+            which = {which, $sformatf(" (%0d, %0d, %0d)", beats, idle_cycles, short_packets)};
+            if (failed == 1)
+              fault("Both streams, s_axis_tready falls only for reset, a counted bank steal, a full egress buffer or runs of short record-changing packets",
+                    $sformatf("4-beat client DATA of OPEN record %0d at line rate, two %0d-beat server INIT-ACKs of PENDING records %0d idle cycles apart, %0d one-beat client DATA of an OPEN record in the first one's bank behind them",
+                              r.tag[10:0], beats, idle_cycles, short_packets),
+                    $sformatf("s_axis_tready low for %0d cycles with s_axis_tvalid high, bank_steal +%0d",
+                              stalls, steals),
+                    "s_axis_tready high throughout but for counted bank steals");
+          end
+        end
+    if (failed > 0)
+      fail($sformatf("INIT-ACK pairs: ingress held back outside bank steals in %0d of 84 cases (beats, idle cycles, one-beat DATA):%s",
+                     failed, which));
+  endtask
+
   // 2A. A PACKET RIGHT BEHIND A COOKIE-ECHO THAT NAMES ITS INDEX
   task automatic forged_echo(kscp_assoc a, output kscp_packet echo);
     echo = a.client_cookie_echo();
@@ -828,6 +923,109 @@
             $sformatf("index %0d", taken + 11'd1));
   endtask
 
+  // 2G. THE HELD SHARE BY WORDS
+  // The held share is 160 words, and a packet may take free words wherever they lie.
+  function automatic kscp_packet held_beats(kscp_assoc a, int beats, output kscp_packet released);
+    return client_data(a, 32 * beats - 28, 0, released);
+  endfunction
+
+  task automatic release_held(kscp_assoc a, kscp_packet held);
+    expect_packet(a.server_cookie_echo());
+    if (held != null)
+      expect_packet(held);
+    send_packet(a.server_initack(0));
+  endtask
+
+  // After A's release the share holds B's one word, and two packets of 9 and 40 beats
+  // of other records must still be held.
+  task automatic held_share_free_words();
+    kscp_assoc a;
+    kscp_assoc b;
+    kscp_assoc c;
+    kscp_assoc d;
+    kscp_packet held_a;
+    kscp_packet held_b;
+    kscp_packet held_c;
+    kscp_packet held_d;
+    kscp_packet packet;
+    logic [31:0] full_before;
+    records_start(201);
+    pending_assoc(a);
+    pending_assoc(b);
+    pending_assoc(c);
+    pending_assoc(d);
+    send_packet(held_beats(a, 1, held_a));
+    send_packet(held_beats(b, 1, held_b));
+    release_held(a, held_a);
+    wait_expected(REPLY_TIMEOUT, "first record's COOKIE-ECHO and held packet");
+    repeat (20) @(negedge clk);
+
+    read_counter(COUNT_HOLD_FULL, full_before);
+    queue_packet(held_beats(c, 9, held_c));
+    packet = held_beats(d, 40, held_d);
+    packet.gap = 50;
+    queue_packet(packet);
+    wait_sent();
+    repeat (60) @(negedge clk);
+    read_counter(COUNT_HOLD_FULL, counter_value);
+    if (counter_value != full_before)
+      fault("Hold buffer shares, a packet is held if it fits the held share's free words and finds a free descriptor",
+            $sformatf("records %0d and %0d each holding one one-beat packet, %0d's released, then a 9-beat client DATA of PENDING record %0d and 50 idle cycles after it a 40-beat one of PENDING record %0d",
+                      a.tag[10:0], b.tag[10:0], a.tag[10:0], c.tag[10:0], d.tag[10:0]),
+            $sformatf("hold_full %0d to %0d with 1 of 160 words and 1 of 16 descriptors in use",
+                      full_before, counter_value),
+            "both held, hold_full unchanged");
+
+    release_held(c, held_c);
+    wait_expected_ok(REPLY_TIMEOUT, "9-beat held packet", found_ok);
+    if (!found_ok)
+      fail($sformatf("record %0d: 9-beat held packet not released after its COOKIE-ECHO", c.tag[10:0]));
+    release_held(d, held_d);
+    wait_expected_ok(REPLY_TIMEOUT, "40-beat held packet", found_ok);
+    if (!found_ok)
+      fail($sformatf("record %0d: 40-beat held packet not released after its COOKIE-ECHO", d.tag[10:0]));
+    release_held(b, held_b);
+    wait_expected(REPLY_TIMEOUT, "one-beat held packet of the second record");
+  endtask
+
+  // Held packets of 32, 32, 32, 32, 31 and 1 beats fill the 160 words exactly. One
+  // more beat is then refused.
+  task automatic held_share_full_words();
+    int beats [6] = '{32, 32, 32, 32, 31, 1};
+    kscp_assoc p [7];
+    kscp_packet held [6];
+    kscp_packet extra;
+    kscp_packet unused;
+    logic [31:0] full_before;
+    records_start(202);
+    for (int i = 0; i < 7; i++)
+      pending_assoc(p[i]);
+
+    read_counter(COUNT_HOLD_FULL, full_before);
+    for (int i = 0; i < 6; i++)
+      queue_packet(held_beats(p[i], beats[i], held[i]));
+    wait_sent();
+    repeat (60) @(negedge clk);
+    read_counter(COUNT_HOLD_FULL, counter_value);
+    if (counter_value != full_before)
+      fault("Hold buffer shares, a packet is held if it fits the held share's free words and finds a free descriptor",
+            "client DATA of 32, 32, 32, 32, 31 and 1 beats of six PENDING records back to back, 160 words in all",
+            $sformatf("hold_full %0d to %0d", full_before, counter_value),
+            "all six held, hold_full unchanged");
+
+    extra = held_beats(p[6], 1, unused);
+    send_packet(extra);
+    repeat (60) @(negedge clk);
+    expect_counter(COUNT_HOLD_FULL, counter_value + 1, "one-beat packet to hold with 160 held words");
+
+    for (int i = 0; i < 6; i++)
+      release_held(p[i], held[i]);
+    release_held(p[6], null);
+    wait_expected_ok(REPLY_TIMEOUT, "160 held words", found_ok);
+    if (!found_ok)
+      fail("held packets of 160 words in all: not all released after their COOKIE-ECHOs");
+  endtask
+
   // NAMES
   task automatic records_tests(string name, output bit found);
     found = 1;
@@ -843,6 +1041,9 @@
       "held_order":    held_order();
       "early_verdict": early_verdict();
       "taken_hint":    taken_hint();
+      "initack_pair_line_rate": initack_pair_line_rate();
+      "held_share_free_words": held_share_free_words();
+      "held_share_full_words": held_share_full_words();
       "records": begin
         commit_burst();
         touch_burst();
@@ -855,6 +1056,9 @@
         held_order();
         early_verdict();
         taken_hint();
+        initack_pair_line_rate();
+        held_share_free_words();
+        held_share_full_words();
       end
       default: found = 0;
     endcase
