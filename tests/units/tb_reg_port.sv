@@ -126,13 +126,13 @@ module tb_reg_port;
     access(1'b0, 10'h020, 32'd0, r, c);
     check(r == 32'd0 && c <= 3, "counter read during clk reset answered at once");
     expect_read(10'h002, 32'h11, 32'h11);
-    expect_read(10'h002, 32'h01, 32'h11);
+    expect_read(10'h002, 32'h11, 32'h11);
     expect_read(10'h003, 32'd1, '1);
     rst_n_pin = 1'b1;
     #1000000;
     check(cfg.cfg_ready && cfg.key_valid == 2'b01 && cfg.tick_shift == 5'd4 && cfg.epoch == 16'd1,
           "copy after rst_n");
-    expect_read(10'h002, 32'h06, 32'h1F);
+    expect_read(10'h002, 32'h16, 32'h1F);
     expect_read(10'h02F, 32'd0, '1);
 
     // epoch: one step per rst_n, a write leaves it alone

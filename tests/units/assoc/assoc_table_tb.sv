@@ -14,6 +14,7 @@ module assoc_table_tb #(
   cfg_t        cfg;
   logic        tick = 1'b0;
   logic        lk_valid = 1'b0;
+  logic        lk_last_valid;
   logic [31:0] lk_tag = '0;
   logic        lk_dir = 1'b0;
   logic        rsp_valid;
@@ -83,6 +84,9 @@ module assoc_table_tb #(
   ) dut (
     .*
   );
+
+  // every lookup is a one-beat packet
+  assign lk_last_valid = lk_valid;
 
   always #0.5 clk = ~clk;
 
