@@ -869,10 +869,12 @@ and held packets do not occupy them. Generated packets may use any free word. Th
 cookie engine takes the generated space a reply needs (2 words for an INIT-ACK, 1 for
 an INIT, COOKIE-ACK or SHUTDOWN-COMPLETE) when it accepts the request that will cause
 it, so a generated packet is not dropped once its request is accepted, and up to 96
-one-word replies can wait. The held share is kept as 20 blocks of 8 words. A packet to
-be held starts on a free block and must fit in the free blocks that follow it, and it
-must find a free entry among the 16 held-packet descriptors, or it is dropped as
-``hold_full``. The descriptors of one record are chained in arrival order, so up to 16
+one-word replies can wait. The held share has 160 words. A packet to be held must fit
+in the held share's free words and find a free entry among the 16 held-packet
+descriptors, or it is dropped as ``hold_full``. Its words need not be adjacent, so
+the words of packets released in any order can be used at once. A word given back
+by a packet that leaves or is discarded can take a held beat from the second cycle
+after. The descriptors of one record are chained in arrival order, so up to 16
 records can hold packets, and each record's packets are released once its
 COOKIE-ECHO has left ``m_axis``, whatever other records do. Sixteen held packets
 cover the normal case, since a client in the COOKIE-ECHOED state sends nothing beyond

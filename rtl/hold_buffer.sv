@@ -56,7 +56,6 @@ module hold_buffer
 
   localparam int unsigned GEN_WORDS     = 96;   // generated share, words 0..95
   localparam int unsigned HELD_WORDS    = 160;  // held share, words 96..255
-  localparam int unsigned HELD_BLOCKS   = 20;   // 8 words each
   localparam int unsigned HELD_DESC     = 16;
   localparam int unsigned GEN_CRC_DEPTH = 8;
   localparam int unsigned VERDICT_SLOTS = 8;
@@ -69,7 +68,8 @@ module hold_buffer
     JOB_GEN       = 3'd1,                      // generated packet to the output
     JOB_CHECK     = 3'd2,                      // held packet through the side checksum
     JOB_SEND      = 3'd3,                      // held packet to the output
-    JOB_GEN_CHECK = 3'd4                       // generated packet through the side checksum
+    JOB_GEN_CHECK = 3'd4,                      // generated packet through the side checksum
+    JOB_DROP      = 3'd5                       // held packet's words given back, no reads
   } job_e;
 
   typedef enum logic [2:0] {
@@ -81,10 +81,6 @@ module hold_buffer
     REL_SUM   = 3'd5,
     REL_SEND  = 3'd6
   } rel_e;
-
-  function automatic logic [7:0] held_next(input logic [7:0] position);
-    return position == 8'(HELD_WORDS - 1) ? 8'd0 : position + 8'd1;
-  endfunction
 
   function automatic logic [1:0] out_next(input logic [1:0] position);
     return position == 2'(OUT_DEPTH - 1) ? 2'd0 : position + 2'd1;
@@ -120,35 +116,51 @@ module hold_buffer
     return position;
   endfunction
 
+  // lowest free word of the held share, found in groups of 8
+  function automatic logic [8:0] lowest_word(input logic [HELD_WORDS-1:0] bits);
+    logic [31:0] groups;
+    logic [7:0]  group_bits;
+    logic [4:0]  group;
+    logic [2:0]  group_low;
+    groups = '0;
+    for (int g = 0; g < HELD_WORDS / 8; g++) groups[g] = bits[8*g +: 8] != '0;
+    group = lowest_one(groups);
+    group_bits = '0;
+    for (int g = 0; g < HELD_WORDS / 8; g++) group_bits = group_bits | (bits[8*g +: 8] & {8{group == 5'(g)}});
+    group_low = 3'd0;
+    for (int b = 7; b >= 0; b--) if (group_bits[b]) group_low = 3'(b);
+    return {groups != '0, group, group_low};
+  endfunction
+
   logic rst_q;
 
   always_ff @(posedge clk) rst_q <= rst;
 
   // DECLARATIONS
   // held space and the packet being received
-  logic [HELD_BLOCKS-1:0]  block_live_q;       // blocks of held descriptors
-  logic [HELD_BLOCKS-1:0]  pkt_blocks_q;       // blocks of the packet being received
-  logic [7:0]              pkt_word_q;
-  logic [4:0]              pkt_block_q;
+  logic [HELD_WORDS-1:0]   word_live_q;        // words of held packets and of the open one
+  logic [HELD_WORDS-1:0]   pkt_words_q;        // words of the packet being received
+  logic [7:0]              word_link_q [HELD_WORDS];  // next word of the same packet
+  logic [7:0]              spare_word_q;       // free word for the next held beat
+  logic                    spare_any_q;
+  logic [8:0]              spare_next;
+  logic [HELD_WORDS-1:0]   spare_mask;
+  logic [7:0]              pkt_word_q;         // last word written
+  logic [7:0]              pkt_start_q;
   logic [8:0]              pkt_beats_q;
   logic                    pkt_over_q;
-  logic                    pkt_next_taken_q;   // the next beat would enter a block in use
   logic                    pkt_open_q;
   logic [31:0]             pkt_tag_q;
   logic [HOLD_ID_BITS-1:0] pkt_id_q;
   logic                    pkt_cleared_q;
   logic                    pkt_await_q;
-  logic                    free_block_any;
-  logic [HELD_BLOCKS-1:0]  free_blocks;
-  logic [4:0]              free_block;
   logic [7:0]              in_word;
-  logic [4:0]              in_block;
-  logic [7:0]              next_word;
   logic                    in_over;
   logic                    in_alloc;
-  logic [4:0]              in_start_block;
+  logic [7:0]              in_start_word;
   logic [8:0]              in_beats;
-  logic [HELD_BLOCKS-1:0]  in_blocks;
+  logic [HELD_WORDS-1:0]   in_taken;
+  logic [HELD_WORDS-1:0]   in_words;
   logic                    in_close;
   logic                    in_commit;
   logic                    in_lost;
@@ -158,15 +170,12 @@ module hold_buffer
   logic                    in_cleared_now;
   logic                    in_await_now;
   logic [255:0]            in_stored;
-  logic                    release_q;
-  logic [4:0]              release_block_q;
-  logic [4:0]              release_count_q;
-  logic [HELD_BLOCKS-1:0]  released_blocks;
+  logic [HELD_WORDS-1:0]   words_freed;
 
   // held descriptors, chained per record
   logic [HOLD_ID_BITS-1:0] hd_id_q      [HELD_DESC];
   logic [31:0]             hd_tag_q     [HELD_DESC];
-  logic [4:0]              hd_block_q   [HELD_DESC];
+  logic [7:0]              hd_word_q    [HELD_DESC];   // first word
   logic [8:0]              hd_beats_q   [HELD_DESC];
   logic [2:0]              hd_words_q   [HELD_DESC];
   logic [3:0]              hd_next_q    [HELD_DESC];   // next packet of the record
@@ -236,7 +245,9 @@ module hold_buffer
 
   // read jobs and memory arbitration
   job_e                    job_q;
-  logic [7:0]              job_addr_q;
+  logic [7:0]              job_addr_q;         // generated word
+  logic [7:0]              job_word_q;         // held word
+  logic [7:0]              job_link;
   logic [8:0]              job_left_q;
   logic [8:0]              job_index_q;
   logic                    job_kept_q;
@@ -245,6 +256,8 @@ module hold_buffer
   logic [2:0]              gen_words_read;
   logic                    job_idle;
   logic                    job_done;
+  logic                    job_step;
+  logic                    drop_start;
   logic                    job_to_output;
   logic                    gen_start_job;
   logic                    read_want;
@@ -320,20 +333,15 @@ module hold_buffer
   logic [2:0]              out_new_words;
 
   // HELD PACKET INTAKE
-  // Held beats cannot wait, so each is written in its arrival cycle. A packet starts on a
-  // free block of 8 words and runs on into the blocks after it while they are free. Whether
-  // the next beat's block is free is found one beat ahead, while blocks can only be given
-  // back, so at worst a packet is refused for a block freed in between. The packet's tuser
-  // travels in its checksum field, which the side checksum takes as zero.
-  assign free_blocks = ~block_live_q;
-  assign free_block_any = free_blocks != '0;
-  assign free_block = lowest_one(32'(free_blocks));
-  assign in_word = in_beat.first ? {free_block, 3'd0} : held_next(pkt_word_q);
-  assign in_block = in_word[7:3];
-  assign in_over = in_beat.first ? !free_block_any : (pkt_over_q || pkt_next_taken_q);
-  assign next_word = held_next(in_word);
+  // Held beats cannot wait, so each is written in its arrival cycle, into any free word
+  // of the held share. The word for the next beat is chosen one cycle ahead, and each
+  // written word is linked to the one before it. A packet that finds no free word for a
+  // beat is refused, and a refused packet gives its words back at its last beat. The
+  // packet's tuser travels in its checksum field, which the side checksum takes as zero.
+  assign in_word = spare_word_q;
+  assign in_over = (!in_beat.first && pkt_over_q) || !spare_any_q;
   assign in_alloc = in_valid && !in_over;
-  assign in_start_block = in_beat.first ? free_block : pkt_block_q;
+  assign in_start_word = in_beat.first ? spare_word_q : pkt_start_q;
   assign in_beats = in_beat.first ? 9'd1 : pkt_beats_q + 9'd1;
   assign in_close = in_valid && in_beat.last;
   assign in_commit = in_close && in_keep && !in_over && slot_any;
@@ -345,8 +353,9 @@ module hold_buffer
   assign in_copy_closes = in_close && in_keep && in_await_now;
 
   always_comb begin
-    in_blocks = in_beat.first ? '0 : pkt_blocks_q;
-    if (in_alloc && in_word[2:0] == 3'd0) in_blocks[in_block] = 1'b1;
+    in_taken = '0;
+    if (in_alloc) in_taken[in_word] = 1'b1;
+    in_words = (in_beat.first ? '0 : pkt_words_q) | in_taken;
   end
 
   always_comb begin
@@ -356,26 +365,26 @@ module hold_buffer
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      pkt_open_q   <= 1'b0;
-      pkt_over_q   <= 1'b0;
-      pkt_beats_q  <= 9'd0;
-      pkt_blocks_q <= '0;
+      pkt_open_q  <= 1'b0;
+      pkt_over_q  <= 1'b0;
+      pkt_beats_q <= 9'd0;
+      pkt_words_q <= '0;
     end else if (in_valid) begin
-      pkt_open_q   <= !in_beat.last;
-      pkt_over_q   <= in_over;
-      pkt_beats_q  <= in_beats;
-      pkt_blocks_q <= in_blocks;
+      pkt_open_q  <= !in_beat.last;
+      pkt_over_q  <= in_over;
+      pkt_beats_q <= in_beats;
+      pkt_words_q <= in_words;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) pkt_next_taken_q <= next_word[2:0] == 3'd0 && flag_at(128'(block_live_q | in_blocks), 7'(next_word[7:3]));
+    if (in_alloc) pkt_word_q <= in_word;
+    if (in_alloc && !in_beat.first) word_link_q[pkt_word_q] <= in_word;
   end
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      pkt_word_q  <= in_word;
-      pkt_block_q <= in_start_block;
+      pkt_start_q <= in_start_word;
       pkt_id_q    <= in_id;
       pkt_tag_q   <= in_tag_now;
       pkt_await_q <= in_await_now;
@@ -385,31 +394,32 @@ module hold_buffer
   end
 
   // HELD SPACE
-  // A dropped packet never marks its blocks, and the next packet overwrites them. A
-  // packet that leaves gives its blocks back one cycle later.
+  // A word is given back when the send pass reads it, when a discarded packet's words
+  // are walked, or at the last beat of a refused packet. The spare word is taken from
+  // the words free before this cycle, other than the spare itself.
   always_comb begin
-    logic [5:0] offset;
-    for (int b = 0; b < HELD_BLOCKS; b++) begin
-      offset = 5'(b) >= release_block_q ? 6'(5'(b) - release_block_q)
-                                        : 6'(b) + 6'(HELD_BLOCKS) - 6'(release_block_q);
-      released_blocks[b] = release_q && offset < 6'(release_count_q);
-    end
+    words_freed = (in_close && !in_commit) ? in_words : '0;
+    if (job_step && (job_q == JOB_SEND || job_q == JOB_DROP)) words_freed[job_word_q] = 1'b1;
   end
+
+  always_comb begin
+    spare_mask = '0;
+    if (spare_any_q) spare_mask[spare_word_q] = 1'b1;
+  end
+
+  assign spare_next = lowest_word(~word_live_q & ~spare_mask);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      block_live_q <= '0;
-      release_q    <= 1'b0;
+      word_live_q  <= '0;
+      spare_any_q  <= 1'b1;
+      spare_word_q <= 8'd0;
     end else begin
-      block_live_q <= (block_live_q & ~released_blocks) | (in_commit ? in_blocks : '0);
-      release_q    <= held_pop;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (held_pop) begin
-      release_block_q <= hd_block_q[sel_q];
-      release_count_q <= 5'((hd_beats_q[sel_q] + 9'd7) >> 3);
+      word_live_q <= (word_live_q | in_taken) & ~words_freed;
+      if (in_alloc || !spare_any_q) begin
+        spare_any_q  <= spare_next[8];
+        spare_word_q <= spare_next[7:0];
+      end
     end
   end
 
@@ -469,7 +479,7 @@ module hold_buffer
     if (in_commit) begin
       hd_id_q[slot]    <= in_id;
       hd_tag_q[slot]   <= in_tag_now;
-      hd_block_q[slot] <= in_start_block;
+      hd_word_q[slot]  <= in_start_word;
       hd_beats_q[slot] <= in_beats;
       hd_words_q[slot] <= last_word_of(in_beat.keep);
       if (tail_any) hd_next_q[tail] <= slot;
@@ -722,7 +732,8 @@ module hold_buffer
   // are polled in turn, one read per POLL_CYCLES. A read that finds the record OPEN, or
   // ECHOED with its COOKIE-ECHO gone, releases the packet; one that finds it FREE (or
   // with another tag_check) discards it. Release reads the packet twice: once through
-  // the side checksum with the server's tag, once to the output.
+  // the side checksum with the server's tag, once to the output. A dropped or discarded
+  // packet's words are walked without reads.
   assign eligible = hd_valid_q & ~hd_blocked_q & ~hd_await_q;
   assign drop_mask = eligible & hd_failed_q;
   assign ready_mask = eligible & ~hd_failed_q & hd_cleared_q;
@@ -735,7 +746,8 @@ module hold_buffer
   end
 
   assign held_discard = rel_q == REL_WAIT && rel_done && rel_state == ST_FREE;
-  assign held_pop = held_discard || rel_q == REL_DROP || (ret_now && ret_last && ret_job == JOB_SEND);
+  assign held_pop = drop_start || (ret_now && ret_last && ret_job == JOB_SEND);
+  assign drop_start = rel_q == REL_DROP && job_idle && gen_done_q == 7'd0;
   assign check_start = rel_q == REL_CHECK && job_idle && gen_done_q == 7'd0 && !gen_open_q;
   assign send_start = rel_q == REL_SUM && job_idle && gen_done_q == 7'd0 && check_crc_valid_q;
   assign crc_busy_check = rel_q == REL_SUM || (rel_q == REL_CHECK && gen_done_q == 7'd0)
@@ -762,7 +774,7 @@ module hold_buffer
         REL_WAIT: begin
           if (rel_done) begin
             rel_id <= rel_id + 1'b1;
-            if (rel_state == ST_FREE) rel_q <= REL_IDLE;
+            if (rel_state == ST_FREE) rel_q <= REL_DROP;
             else if (rel_state == ST_OPEN || (rel_state == ST_ECHOED && hd_cleared_q[sel_q])) rel_q <= REL_CHECK;
             else begin
               rel_q   <= REL_IDLE;
@@ -770,7 +782,7 @@ module hold_buffer
             end
           end
         end
-        REL_DROP: rel_q <= REL_IDLE;
+        REL_DROP: if (drop_start) rel_q <= REL_IDLE;
         REL_CHECK: if (check_start) rel_q <= REL_SUM;
         REL_SUM: if (send_start) rel_q <= REL_SEND;
         REL_SEND: if (ret_now && ret_last && ret_job == JOB_SEND) rel_q <= REL_IDLE;
@@ -804,10 +816,16 @@ module hold_buffer
   assign job_of_gen = job_q == JOB_GEN || job_q == JOB_GEN_CHECK;
   assign gen_start_job = job_idle && gen_done_q != 7'd0 && (gen_head_kept || gen_check_valid_q);
   // A beat leaving the output queue in this cycle frees its place for a read granted now.
-  assign read_want = job_q != JOB_NONE
+  assign read_want = job_q != JOB_NONE && job_q != JOB_DROP
                      && (!job_to_output || 3'(out_inflight) + out_count_q - 3'(out_pop) < 3'(OUT_DEPTH));
   assign job_last_read = job_of_gen ? flag_at(128'(gw_last_q), job_addr_q[6:0]) : job_left_q == 9'd1;
-  assign job_done = read_grant && job_last_read;
+  assign job_step = read_grant || job_q == JOB_DROP;
+  assign job_done = job_step && job_last_read;
+
+  always_comb begin
+    job_link = '0;
+    for (int w = 0; w < HELD_WORDS; w++) job_link = job_link | (word_link_q[w] & {8{job_word_q == 8'(w)}});
+  end
 
   always_comb begin
     gen_words_read = 3'd0;
@@ -821,6 +839,7 @@ module hold_buffer
     else if (gen_check_start) job_q <= JOB_GEN_CHECK;
     else if (check_start) job_q <= JOB_CHECK;
     else if (send_start) job_q <= JOB_SEND;
+    else if (drop_start) job_q <= JOB_DROP;
     else if (job_done) job_q <= JOB_NONE;
   end
 
@@ -837,13 +856,13 @@ module hold_buffer
     if (gen_start_job || gen_check_start) begin
       job_addr_q  <= {1'b0, gen_rp_q};
       job_index_q <= 9'd0;
-    end else if (check_start || send_start) begin
-      job_addr_q  <= 8'(GEN_WORDS) + {hd_block_q[sel_q], 3'd0};
+    end else if (check_start || send_start || drop_start) begin
+      job_word_q  <= hd_word_q[sel_q];
       job_left_q  <= hd_beats_q[sel_q];
       job_index_q <= 9'd0;
-    end else if (read_grant) begin
+    end else if (job_step) begin
       if (job_of_gen) job_addr_q <= {1'b0, gen_next(job_addr_q[6:0])};
-      else job_addr_q <= 8'(GEN_WORDS) + held_next(job_addr_q - 8'(GEN_WORDS));
+      else job_word_q <= job_link;
       job_left_q  <= job_left_q - 9'd1;
       job_index_q <= job_index_q + 9'd1;
     end
@@ -868,7 +887,7 @@ module hold_buffer
       mem_addr_q  <= {1'b0, gen_wp_q};
       mem_wdata_q <= gen_stored;
     end else if (read_grant) begin
-      mem_addr_q  <= job_addr_q;
+      mem_addr_q  <= job_of_gen ? job_addr_q : 8'(GEN_WORDS) + job_word_q;
     end
   end
 
