@@ -465,7 +465,7 @@ the banks and packets of mixed length, no access needs to steal a cycle, or the
 throughput figure would fall below 1,000.
 
 Requests wait at the commit unit. The allocate and release ports hold one each, the
-echo port a queue of 5, and the packet port a queue of 12 entries, each with the
+echo port a queue of 7, and the packet port a queue of 12 entries, each with the
 open, free and touch requests of one packet, which are granted one at a time. The
 grant goes round robin over the eight sources. It moves on when the granted request
 cannot start because its record is still in the pipeline or the in-flight list is
@@ -479,10 +479,12 @@ count, so the packets accepted from k-7 to k can add entries that the hold has n
 seen. With one-beat packets that is 8 entries, and ingress is held while 5 or more
 wait, so at most 4 + 8 = 12 are needed. An echo request is queued a cycle earlier,
 at k+6, and a server INIT-ACK has at least two beats, so at most 4 echo requests are
-unseen. Ingress is held while 2 or more wait, so at most 1 + 4 = 5 are needed. With
-the three pipeline stages, at most 8 echo answers are outstanding, which the egress
-stage's match queue holds. The commit unit asserts in simulation that no request
-meets a full queue.
+unseen. Ingress is held while 4 or more wait, so at most 3 + 4 = 7 are needed. Two
+server INIT-ACKs a cycle apart put two requests in the echo queue when the first
+waits for its bank behind lookups, so a hold at 2 would stop full-rate traffic
+without a steal. With the three pipeline stages, at most 10 echo answers are
+outstanding, which the egress stage's match queue of 10 holds. The commit unit and
+the egress stage assert in simulation that no request or answer meets a full queue.
 
 The sweep must not change a record between a packet's lookup and the packet's own
 change, or a forwarded packet could find its record freed. The table keeps the index

@@ -167,7 +167,7 @@ module commit_unit
   localparam int unsigned PACKET_DEPTH   = 12;
   localparam int unsigned PACKET_LATE    = 7;
   localparam int unsigned PACKET_HOLD_AT = PACKET_DEPTH - PACKET_LATE;
-  localparam int unsigned ECHO_DEPTH     = 5;
+  localparam int unsigned ECHO_DEPTH     = 7;
   localparam int unsigned ECHO_LATE      = 3;
   localparam int unsigned ECHO_HOLD_AT   = ECHO_DEPTH - ECHO_LATE;
   localparam int unsigned PACKET_BITS    = $clog2(PACKET_DEPTH);

@@ -40,7 +40,7 @@ module egress_stage
 
   localparam int unsigned HEAD_BITS  = $clog2(HEAD_DEPTH);
   localparam int unsigned RING_SLOTS = 256;     // descriptors, two 128x64 macros
-  localparam int unsigned ECHO_DEPTH = 8;       // COOKIE-ECHOs and echo answers waiting to be matched
+  localparam int unsigned ECHO_DEPTH = 10;      // COOKIE-ECHOs and echo answers waiting to be matched
   localparam int unsigned OUT_DEPTH  = 3;
 
   function automatic logic [1:0] out_next(input logic [1:0] position);
@@ -708,6 +708,14 @@ module egress_stage
   // kept COOKIE-ECHO that the buffer could not take still has its answer, which is dropped.
   localparam int unsigned ECHO_BITS = $clog2(ECHO_DEPTH);
 
+  function automatic logic [ECHO_BITS-1:0] match_next(input logic [ECHO_BITS-1:0] position);
+    return position == ECHO_BITS'(ECHO_DEPTH - 1) ? '0 : position + 1'b1;
+  endfunction
+
+  logic [7:0] match_head_slot;
+  logic       match_head_drop;
+  logic       match_head_accept;
+
   logic [7:0]            match_slot_q [ECHO_DEPTH];
   logic [ECHO_DEPTH-1:0] match_drop_q;
   logic [ECHO_DEPTH-1:0] match_accept_q;
@@ -728,6 +736,18 @@ module egress_stage
   logic                  egress_echo;
   logic                  take_void;
 
+  // head entry by an AND-OR select, so that no read can pass the end of the queue
+  always_comb begin
+    match_head_slot = '0;
+    match_head_drop = 1'b0;
+    match_head_accept = 1'b0;
+    for (int e = 0; e < ECHO_DEPTH; e++) begin
+      match_head_slot = match_head_slot | (match_slot_q[e] & {8{match_head_q == ECHO_BITS'(e)}});
+      match_head_drop = match_head_drop | (match_drop_q[e] && match_head_q == ECHO_BITS'(e));
+      match_head_accept = match_head_accept | (match_accept_q[e] && match_head_q == ECHO_BITS'(e));
+    end
+  end
+
   assign echo_packet = closing && in_keep && echo_closing;
   assign echo_answer = echo_done;
 
@@ -743,19 +763,19 @@ module egress_stage
     end else if (!match_answers_q) begin
       match_push = echo_packet;
       match_pop = echo_answer;
-      answer_load = echo_answer && !match_drop_q[match_head_q];
-      answer_slot = match_slot_q[match_head_q];
+      answer_load = echo_answer && !match_head_drop;
+      answer_slot = match_head_slot;
     end else begin
       match_push = echo_answer;
       match_pop = echo_packet;
       answer_load = echo_packet && commit_now;
-      answer_value = match_accept_q[match_head_q];
+      answer_value = match_head_accept;
     end
   end
 
   assign egress_echo = egress_first && egress_data[81];
   assign answer_wait = egress_echo && match_count_q != '0 && !match_answers_q
-                       && (match_drop_q[match_head_q] || match_slot_q[match_head_q] == out_slot_q[7:0]);
+                       && (match_head_drop || match_head_slot == out_slot_q[7:0]);
 
   // The answer of the leaving slot is looked up a cycle ahead, for the slot and for the
   // one after it, so that the wide select stays off the output decision.
@@ -782,8 +802,8 @@ module egress_stage
       match_answers_q <= 1'b0;
       void_q          <= 1'b0;
     end else begin
-      if (match_push) match_tail_q <= match_tail_q + 1'b1;
-      if (match_pop) match_head_q <= match_head_q + 1'b1;
+      if (match_push) match_tail_q <= match_next(match_tail_q);
+      if (match_pop) match_head_q <= match_next(match_head_q);
       match_count_q <= match_count_q + (ECHO_BITS+1)'(match_push) - (ECHO_BITS+1)'(match_pop);
       if (match_count_q == '0 && match_push) match_answers_q <= echo_answer;
       if (egress_pop) void_q <= egress_void;
@@ -797,6 +817,11 @@ module egress_stage
       match_accept_q[match_tail_q] <= echo_accepted;
     end
     if (answer_load) answer_q[answer_slot] <= answer_value;
+  end
+
+  // The commit unit's echo queue bounds the outstanding answers to ECHO_DEPTH
+  always_ff @(posedge clk) begin
+    if (!rst_q) assert (!(match_push && !match_pop && match_count_q == (ECHO_BITS+1)'(ECHO_DEPTH)));
   end
 
   assign take_egress = out_load && !pick_hold && egress_avail && !answer_wait && !egress_void
