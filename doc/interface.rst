@@ -943,8 +943,8 @@ Where requests meet
        not a mix. A key written in the middle of a copy travels with its valid bit
        cleared until its word 3 is written.
    * - a snapshot arriving while a MAC runs
-     - A MAC uses the key it started with. A COOKIE-ECHO already past its key check
-       is verified with the key that passed the check.
+     - A MAC uses the key it started with. An INIT or a COOKIE-ECHO already past its
+       key check is signed or verified with the key that passed the check.
    * - an INIT for an index that is allocated before its COOKIE-ECHO returns
      - The index is chosen without reserving it. The COOKIE-ECHO then finds another
        association and is counted as ``echo_record_busy``.

@@ -215,8 +215,8 @@ OPEN only through the commit unit.
    the hold buffer has 2 generated words, which are then taken. The index is the
    next free record found by a search that moves forward over the free-record map
    and wraps. A record freed behind the search is found on its next round. The index
-   is not reserved. The sign core computes the MAC over T, the
-   INIT's fields, the timestamp word and the path handle, and the INIT-ACK is built
+   is not reserved. The sign queue keeps the active key as it was checked, and the
+   sign core computes the MAC with that key over T, the INIT's fields, the timestamp word and the path handle, and the INIT-ACK is built
    with the cookie, written to the hold buffer and counted in ``initack_sent``.
 2. **COOKIE-ECHO from the client** (tag T). The key index and the lifetime are
    checked first, then the packet takes a place in the four-entry verify queue and 1

@@ -95,6 +95,7 @@ module cookie_engine
   slot_t                   slot_q [SIGN_SLOTS];
   logic [SIGN_SLOTS-1:0]   slot_done_q;
   logic [63:0]             slot_mac_q [SIGN_SLOTS];
+  logic [127:0]            sign_key_q [SIGN_WAITING];  // key checked at admission
   logic [2:0]              slot_head_q;            // oldest, INIT-ACK being sent or next
   logic [2:0]              slot_start_q;           // next to start in the core
   logic [2:0]              slot_tail_q;            // next free
@@ -286,6 +287,12 @@ module cookie_engine
     end
   end
 
+  // The key is copied when its valid bit is checked, so that a write before the MAC
+  // starts cannot change it. At most two INITs wait, in slots of unlike parity.
+  always_ff @(posedge clk) begin
+    if (init_accept) sign_key_q[slot_tail_q[0]] <= cfg.active_key ? cfg.key1 : cfg.key0;
+  end
+
   // MAC message: T, peer tag, OS, MIS, initial TSN, window, ts_word, handle
   assign sign_message = {2'b00, slot_q[start_slot].tag, slot_q[start_slot].fields[127:96], slot_q[start_slot].fields[63:32], slot_q[start_slot].fields[31:0], slot_q[start_slot].fields[95:64], slot_q[start_slot].ts_word, slot_q[start_slot].handle};
 
@@ -315,7 +322,7 @@ module cookie_engine
     .rst      (reset_q),
     .start    (sign_start),
     .ready    (sign_ready),
-    .key      (slot_q[start_slot].ts_word[31] ? cfg.key1 : cfg.key0),
+    .key      (sign_key_q[slot_start_q[0]]),
     .msg      (sign_message),
     .tag      (start_slot),
     .done     (sign_done),
