@@ -114,13 +114,26 @@ ci-floorplan-b: ci-flow-b
 .NOTPARALLEL: signoff
 signoff: signoff-a signoff-b checks
 
-# The project's own checks of what the sign-off command does not measure.
+# The project's own checks of what the sign-off command does not measure. Every check
+# runs, and the summary compares the failures with the rows of signoff/pending whose key
+# has no colon. The target passes only when every check passes.
+CHECKS_RESULTS ?= build/checks/results.txt
+
 checks:
-	$(MAKE) check-xprop
+	@mkdir -p $(dir $(CHECKS_RESULTS))
+	@: > $(CHECKS_RESULTS)
+	@run_check() { \
+		name=$$1; shift; echo "== $$name"; \
+		if $(MAKE) --no-print-directory "$$@"; then echo "$$name pass"; else echo "$$name fail"; fi >> $(CHECKS_RESULTS); \
+	}; \
+	run_check check-xprop check-xprop; \
 	for revision in a b; do \
-		$(MAKE) check-scan check-slvt check-util-listed check-clocks check-gating REVISION=$$revision || exit 1; \
-	done
-	$(MAKE) check-pins
+		for check in scan slvt util clocks gating; do \
+			run_check check-$$check-$$revision check-$$check REVISION=$$revision; \
+		done; \
+	done; \
+	run_check check-pins check-pins
+	python3 scripts/check_summary.py $(CHECKS_RESULTS) signoff/pending
 
 signoff-a:
 	$(MAKE) final REVISION=a

@@ -8,7 +8,7 @@ FLOW_BUILD ?= build/$(REVISION)
 CHECK_RESULTS ?= $(FLOW_BUILD)/orfs/results/asap7/kuskokwim_scp_$(REVISION)/base
 CHECK_WORK ?= build/checks/$(REVISION)
 
-.PHONY: check-scan check-xprop check-slvt check-util check-util-listed check-clocks check-pins check-gating check-bad-inputs grid-drop
+.PHONY: check-scan check-xprop check-slvt check-util check-clocks check-pins check-gating check-bad-inputs grid-drop
 
 # SCAN CHAINS
 # The routed netlist by default; SCAN_NETLIST=$(FLOW_BUILD)/place.v flushes the placed one.
@@ -51,25 +51,6 @@ check-util:
 	fi
 	python3 scripts/utilization.py $(UTIL_DEF) --revision $(REVISION)
 	@if [ -f $(UTIL_FINAL_DEF) ]; then echo "final layout:"; python3 scripts/utilization.py $(UTIL_FINAL_DEF); fi
-
-# Starting utilization misses. The outline is fixed since release 1.2, and the function
-# repairs of run 23 took both revisions past their starting utilization. A revision
-# listed here must still fail check-util on that figure alone, and one that passes
-# fails the target, so the list is kept up to date.
-UTIL_MISSES ?= a b
-
-check-util-listed:
-	@mkdir -p $(CHECK_WORK)
-	@if echo " $(UTIL_MISSES) " | grep -q " $(REVISION) "; then \
-	  if $(MAKE) --no-print-directory check-util > $(CHECK_WORK)/util.log 2>&1; then \
-	    cat $(CHECK_WORK)/util.log; echo "revision $(REVISION) meets its utilization now: take it off UTIL_MISSES"; exit 1; \
-	  fi; \
-	  miss=$$(sed -n 's/^utilization \(.* against .*\): FAIL$$/\1/p' $(CHECK_WORK)/util.log); \
-	  if [ -z "$$miss" ]; then cat $(CHECK_WORK)/util.log; echo "check-util fails in another way than listed"; exit 1; fi; \
-	  echo "listed miss: revision $(REVISION) starting utilization $$miss"; \
-	else \
-	  $(MAKE) --no-print-directory check-util; \
-	fi
 
 # CLOCKS
 # Run by the router's Tcl on its own database, one corner at a time.
@@ -139,3 +120,4 @@ check-bad-inputs:
 	@$(call expect_failure,grid_missed_feed,python3 scripts/grid_drop.py tests/cases/grid_drop_missed_feed.toml tests/cases/grid_drop_missed_feed.def tests/cases/grid_drop_power.tsv --tool $(DROP_TOOL) --work $(BAD_WORK)/grid_drop)
 	@$(call expect_failure,path_report_truncated,python3 scripts/path_report.py tests/cases/path_report_truncated kuskokwim_scp_a)
 	@$(call expect_failure,scan_inputs_none,$(SCAN_INPUT_TIE) < tests/cases/gating_ungated.v)
+	@$(call expect_failure,checks_stale_row,python3 scripts/check_summary.py tests/cases/checks_stale_row.results tests/cases/checks_stale_row.pending)
