@@ -124,7 +124,8 @@ checks:
 	@: > $(CHECKS_RESULTS)
 	@run_check() { \
 		name=$$1; shift; echo "== $$name"; \
-		if $(MAKE) --no-print-directory "$$@"; then echo "$$name pass"; else echo "$$name fail"; fi >> $(CHECKS_RESULTS); \
+		if $(MAKE) --no-print-directory "$$@"; then verdict=pass; else verdict=fail; fi; \
+		echo "$$name $$verdict" >> $(CHECKS_RESULTS); \
 	}; \
 	run_check check-xprop check-xprop; \
 	for revision in a b; do \
