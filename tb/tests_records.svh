@@ -1026,6 +1026,47 @@
       fail("held packets of 160 words in all: not all released after their COOKIE-ECHOs");
   endtask
 
+  // 1G. A SERVER INIT-ACK AGAINST LOOKUPS OF ITS BANK
+  // One-beat DATA of an OPEN record in the same bank follows the INIT-ACK, so that its
+  // echo change reaches the commit unit while a lookup holds that bank.
+  task automatic initack_behind_lookups();
+    kscp_assoc owner;
+    kscp_assoc a;
+    kscp_packet initack;
+    kscp_packet echo;
+    kscp_packet sent;
+    kscp_packet forwarded;
+    logic [31:0] unknown;
+    records_start(106);
+    open_assoc(owner);
+    skip_indices(TABLE_BANKS - 1);
+    pending_assoc(a);
+    if (a.tag[10:0] % TABLE_BANKS != owner.tag[10:0] % TABLE_BANKS)
+      fail($sformatf("records %0d and %0d are not in one bank", owner.tag[10:0], a.tag[10:0]));
+
+    // the COOKIE-ECHO waits for its answer, so latency is not measured here
+    initack = a.server_initack(0);
+    initack.through = 0;
+    echo = a.server_cookie_echo();
+    echo.through = 0;
+    read_counter(COUNT_UNKNOWN_TAG, unknown);
+    expect_packet(echo);
+    queue_packet(initack);
+    for (int n = 0; n < 40; n++) begin
+      sent = client_data(owner, 4, 0, forwarded);
+      expect_packet(forwarded);
+      queue_packet(sent);
+    end
+    wait_sent();
+    wait_expected_ok(REPLY_TIMEOUT, "server INIT-ACK with 40 one-beat DATA of its bank behind it", found_ok);
+    if (!found_ok)
+      fault("server, PENDING, first chunk INIT-ACK: record becomes ECHOED, packet leaves toward the server as a COOKIE-ECHO",
+            $sformatf("44-byte server INIT-ACK of PENDING record %0d, then 40 one-beat client DATA of OPEN record %0d in the same bank",
+                      a.tag[10:0], owner.tag[10:0]),
+            "no COOKIE-ECHO toward the server", "the COOKIE-ECHO, and every DATA forwarded");
+    expect_counter(COUNT_UNKNOWN_TAG, unknown, "server INIT-ACK of a PENDING record amid lookups of its bank");
+  endtask
+
   // NAMES
   task automatic records_tests(string name, output bit found);
     found = 1;
@@ -1044,6 +1085,7 @@
       "initack_pair_line_rate": initack_pair_line_rate();
       "held_share_free_words": held_share_free_words();
       "held_share_full_words": held_share_full_words();
+      "initack_behind_lookups": initack_behind_lookups();
       "records": begin
         commit_burst();
         touch_burst();
@@ -1059,6 +1101,7 @@
         initack_pair_line_rate();
         held_share_free_words();
         held_share_full_words();
+        initack_behind_lookups();
       end
       default: found = 0;
     endcase
