@@ -92,6 +92,7 @@ ci-early: ci-flow
 ci-floorplan: ci-flow
 	$(MAKE) check-floorplan REVISION=a
 	$(MAKE) check-floorplan-bad-input
+	$(MAKE) check-floorplan-pending-bad-input REVISION=a
 	$(MAKE) check-scan-en-bad-input REVISION=a
 	$(MAKE) check-spare-count-bad-input REVISION=a
 	$(MAKE) check-eco-dir-bad-input REVISION=a

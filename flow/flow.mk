@@ -150,7 +150,7 @@ equiv-place: $(FLOW_BUILD)/place.def
 # FLOORPLAN CHECK
 # The placed design against the floorplan and scan targets, and the check itself seen
 # to refuse a planted north pin and an upside-down macro.
-.PHONY: check-floorplan check-floorplan-bad-input
+.PHONY: check-floorplan check-floorplan-bad-input check-floorplan-pending-bad-input
 check-floorplan: $(FLOW_BUILD)/place.def
 	python3 scripts/check_floorplan.py $< --revision $(REVISION)
 
@@ -159,6 +159,12 @@ check-floorplan-bad-input:
 	! python3 scripts/check_floorplan.py tests/cases/floorplan_north_pin.def --revision a --checks pins > $(FLOW_BUILD)/check_floorplan_bad_input.log
 	grep 'FAIL pin sides: s_axis_tvalid is on the north edge' $(FLOW_BUILD)/check_floorplan_bad_input.log
 	grep 'FAIL orientation: u_egress.g_macro' $(FLOW_BUILD)/check_floorplan_bad_input.log
+
+# A listed starting utilization below what the placed design shows must not pass
+check-floorplan-pending-bad-input: $(FLOW_BUILD)/place.def
+	! python3 scripts/check_floorplan.py $< --revision $(REVISION) --checks utilization \
+		--pending tests/cases/floorplan_util_listed_low.pending > $(FLOW_BUILD)/check_floorplan_pending.log
+	grep 'FAIL utilization: .* more than placement repair adds to the listed start of 50.0%' $(FLOW_BUILD)/check_floorplan_pending.log
 
 # SCAN-ENABLE REPORT
 # Seen to stop on the placed database of this revision under a limit that the tree misses.

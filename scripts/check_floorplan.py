@@ -233,7 +233,26 @@ def keepout_checks(design, sizes, boxes, settings, report):
         report.fail("keep-outs", f"{len(crowded)} cells inside a macro's keep-out, such as {crowded[0]}")
 
 
-def utilization_checks(design, sizes, core, boxes, revision, report):
+# A starting utilization that misses its target stands in signoff/pending as the row
+# check-util-REVISION with its figure. Placement repair is then judged from that figure.
+def listed_start(pending, revision):
+    key = f"check-util-{revision}"
+    try:
+        handle = open(pending)
+    except FileNotFoundError:
+        return None, None
+    with handle:
+        for line in handle:
+            fields = line.split(None, 1)
+            if fields and fields[0] == key:
+                match = re.search(r"starting utilization (\d+(?:\.\d+)?)%", line)
+                if not match:
+                    raise Finding(f"{pending}: row {key} gives no starting utilization")
+                return key, float(match.group(1))
+    return None, None
+
+
+def utilization_checks(design, sizes, core, boxes, revision, pending, report):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes.values())
     cells = [(master, x, y) for master, status, x, y, orient in design.components.values()
@@ -248,7 +267,13 @@ def utilization_checks(design, sizes, core, boxes, revision, report):
     report.note("utilization", f"{percent:.1f}% ({area:.0f} um2 of cells over {core_area - macro_area:.0f} um2), revision {revision.upper()} starts at {target:.0f}%")
     if percent < target - UTILIZATION_FLOOR:
         report.fail("utilization", f"{percent:.1f}% is below the starting {target:.0f}%, so the outline is too large for the cells")
-    if percent > target + REPAIR_ALLOWANCE:
+    row, start = listed_start(pending, revision)
+    if row is not None:
+        if percent > start + REPAIR_ALLOWANCE:
+            report.fail("utilization", f"{percent:.1f}% is over {start + REPAIR_ALLOWANCE:.1f}%, more than placement repair adds to the listed start of {start:.1f}%")
+        elif percent > target + REPAIR_ALLOWANCE:
+            report.pending("utilization", f"{percent:.1f}% is over {target + REPAIR_ALLOWANCE:.0f}%, since the start misses its target ({row} in {pending}, {start:.1f}%)")
+    elif percent > target + REPAIR_ALLOWANCE:
         report.fail("utilization", f"{percent:.1f}% is over {target + REPAIR_ALLOWANCE:.0f}%, more than placement repair adds to the start")
 
     # Band density: cells under the macro row over the band's area.
@@ -418,10 +443,15 @@ def layer_checks(design, settings, report):
 class Report:
     def __init__(self):
         self.failures = []
+        self.open_items = []
 
     def fail(self, check, text):
         self.failures.append((check, text))
         print(f"FAIL {check}: {text}")
+
+    def pending(self, check, text):
+        self.open_items.append((check, text))
+        print(f"PENDING {check}: {text}")
 
     def note(self, check, text):
         print(f"     {check}: {text}")
@@ -435,6 +465,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk", help="the flow's settings")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--checks", default=",".join(CHECKS), help=f"some of {','.join(CHECKS)}")
+    parser.add_argument("--pending", default="signoff/pending", help="open items with their figures")
     args = parser.parse_args()
     args.def_file = args.def_option or args.def_file
     if not args.def_file:
@@ -453,7 +484,7 @@ def main():
         if "keepouts" in chosen:
             keepout_checks(design, sizes, boxes, settings, report)
         if "utilization" in chosen:
-            utilization_checks(design, sizes, core, boxes, args.revision, report)
+            utilization_checks(design, sizes, core, boxes, args.revision, args.pending, report)
         if "pins" in chosen:
             pin_checks(design, settings, boxes, report)
         if "chains" in chosen:
@@ -466,6 +497,9 @@ def main():
     if report.failures:
         print(f"FLOORPLAN CHECK FAIL: {len(report.failures)} findings")
         return 1
+    if report.open_items:
+        print(f"FLOORPLAN CHECK OPEN: {len(report.open_items)} findings pending, not signed off")
+        return 0
     print("FLOORPLAN CHECK PASS")
     return 0
 
