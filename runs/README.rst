@@ -52,6 +52,8 @@ run   what                        reached      WNS     TNS    hold   overflow  D
 22    threshold change on B       GDS, OPEN    +62.2   0      +15.6  -         0      17,399
 23    repairs, sign-off of A      GDS          +44.1   0      +15.6  0         0      18,681
 23    repairs, sign-off of B      GDS          +34.3   0      +14.6  0         0      18,853
+24    held share, sign-off of A   GDS          +46.1   0      +13.5  0         0      20,044
+24    held share, sign-off of B   GDS          +42.3   0      +13.9  0         0      20,023
 ====  ==========================  ===========  ======  =====  =====  ========  =====  ======
 
 Run 14's rows marked v1.0 are commit 8741e88, tagged ``v1.0``; run 17's rows are commit
@@ -62,7 +64,10 @@ rebuilt those layouts byte for byte and proved them equal to the patched RTL wit
 project's equivalence checker; the sign-off item stays open. Run 22 (commit b20317a)
 ran ``make signoff`` whole again with those proofs among the own checks. Run 23's rows
 (commit 592d717) are the new layouts of the repaired RTL, which carries the threshold
-bound, signed off with ``--record``.
+bound, signed off with ``--record``. Run 24's rows (commit e013208) add the held share
+by words, the echo queue's hold at 4 and the checked sign key, SIGNOFF PASS with
+``--record`` on both, but not signed off: the starting utilization of both stands in
+``signoff/pending``.
 
 \* estimates of the synthesis tool before layout, ideal clocks; in run 08, the whole
 sign-off of the first gated B (before the reset epoch, its RTL check failed on a layout
