@@ -60,8 +60,9 @@ are reached.
 
 On the mended RTL the four tests, the ``records`` and ``ports`` groups, ``regs`` with
 ``+repairs`` and every other bench case passed (22:35 to 22:45 UTC). The sign-off
-command's function checks (``make ci-function``) passed on the sources of commit e013208 beside the
-layout builds: mutants 26 of 30 and, of the control mutants, 18 of 20.
+command's function checks (``make ci-function``) passed on the sources of commit
+e013208 beside the layout builds: mutants 26 of 30 and, of the control mutants, 18 of
+20.
 
 The unit benches were run too (``make units``, outside CI). ``tb_reg_port`` still
 expected STATUS bit 4 to clear on a read, which the interface no longer says, and the
