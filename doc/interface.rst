@@ -872,9 +872,9 @@ it, so a generated packet is not dropped once its request is accepted, and up to
 one-word replies can wait. The held share has 160 words. A packet to be held must fit
 in the held share's free words and find a free entry among the 16 held-packet
 descriptors, or it is dropped as ``hold_full``. Its words need not be adjacent, so
-the words of packets released in any order can be used at once. A word given back
-by a packet that leaves or is discarded can take a held beat from the second cycle
-after. The descriptors of one record are chained in arrival order, so up to 16
+the words of packets released in any order can be used at once. A word is given back
+as the packet that held it is read out or discarded, and can take a held beat from
+the second cycle after. The descriptors of one record are chained in arrival order, so up to 16
 records can hold packets, and each record's packets are released once its
 COOKIE-ECHO has left ``m_axis``, whatever other records do. Sixteen held packets
 cover the normal case, since a client in the COOKIE-ECHOED state sends nothing beyond
