@@ -179,7 +179,7 @@ Ingress follows AXI4-Stream. ``s_axis_tvalid`` may be low between beats of a pac
   slice then holds ``s_axis_tready`` low for one cycle and counts it in
   ``bank_steal``.
 * Record changes wait in the commit unit, from 5 or more packets (open, free or touch
-  requests) or from 2 or more server INIT-ACKs (echo commits). ``s_axis_tready`` rises
+  requests) or from 4 or more server INIT-ACKs (echo commits). ``s_axis_tready`` rises
   again when fewer wait. This happens only under runs of short packets that change
   records, such as one-beat ABORTs or COOKIE-ACKs without a gap.
 * The egress buffer has fewer than 16 free beats or fewer than 8 free packet
