@@ -554,15 +554,16 @@ setup and hold. Each sits behind a wrapper (``sram_128x64``, ``sram_256x128``).
 The hold buffer's port is shared. Held packets arrive from the pipeline at up to one
 beat per cycle and cannot wait, so their writes go first, then generated writes, and
 reads for the output take the remaining cycles. A held beat goes to any free word of
-the held share. The intake keeps one free word ready, chosen a cycle ahead from a
-bit per word, and a table of 160 links in flip-flops gives the next word of each
-packet, so a packet's words need not be adjacent and space that records leave
-behind in any order is used at once. A packet gives each word back as its send
-pass reads it, or by a walk along its links when it is dropped or discarded, and a
-refused packet gives its words back at its last beat. A held packet is dropped when
-a beat finds no free word or the packet finds no free descriptor of the 16, so a
-read waits at most 160 cycles. A packet
-read from the hold buffer can show gaps in ``m_axis_tvalid``.
+the held share. The intake keeps one free word ready, chosen a cycle ahead from a bit
+per word, and a table of 160 links in flip-flops gives the next word of each packet,
+so a packet's words need not be adjacent and space that records leave behind in any
+order is used at once. A packet gives each word back as its send pass reads it, and a
+refused packet gives its words back at its last beat. A dropped or discarded packet
+gives them back by a walk along its links, one word a cycle, with a pointer and a
+count of its own beside the read jobs, so the walk reads nothing and never delays a
+read. A held packet is dropped when a beat finds no free word or the packet finds no
+free descriptor of the 16, so a read waits at most 160 cycles. A packet read from the
+hold buffer can show gaps in ``m_axis_tvalid``.
 
 The generated share is sized for the longest wait a generated packet has at the
 output, one egress packet of 288 beats, at the highest rates at which replies can be

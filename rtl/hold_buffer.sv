@@ -68,8 +68,7 @@ module hold_buffer
     JOB_GEN       = 3'd1,                      // generated packet to the output
     JOB_CHECK     = 3'd2,                      // held packet through the side checksum
     JOB_SEND      = 3'd3,                      // held packet to the output
-    JOB_GEN_CHECK = 3'd4,                      // generated packet through the side checksum
-    JOB_DROP      = 3'd5                       // held packet's words given back, no reads
+    JOB_GEN_CHECK = 3'd4                       // generated packet through the side checksum
   } job_e;
 
   typedef enum logic [2:0] {
@@ -257,11 +256,18 @@ module hold_buffer
   logic                    job_idle;
   logic                    job_done;
   logic                    job_step;
-  logic                    drop_start;
   logic                    job_to_output;
   logic                    gen_start_job;
   logic                    read_want;
   logic                    read_grant;
+
+  // walk of a dropped packet's links
+  logic                    walk_busy_q;
+  logic [7:0]              walk_word_q;
+  logic [7:0]              walk_link;
+  logic [8:0]              walk_left_q;
+  logic                    walk_last;
+  logic                    drop_start;
 
   // release control
   rel_e                    rel_q;
@@ -399,7 +405,8 @@ module hold_buffer
   // the words free before this cycle, other than the spare itself.
   always_comb begin
     words_freed = (in_close && !in_commit) ? in_words : '0;
-    if (job_step && (job_q == JOB_SEND || job_q == JOB_DROP)) words_freed[job_word_q] = 1'b1;
+    if (job_step && job_q == JOB_SEND) words_freed[job_word_q] = 1'b1;
+    if (walk_busy_q) words_freed[walk_word_q] = 1'b1;
   end
 
   always_comb begin
@@ -747,7 +754,7 @@ module hold_buffer
 
   assign held_discard = rel_q == REL_WAIT && rel_done && rel_state == ST_FREE;
   assign held_pop = drop_start || (ret_now && ret_last && ret_job == JOB_SEND);
-  assign drop_start = rel_q == REL_DROP && job_idle && gen_done_q == 7'd0;
+  assign drop_start = rel_q == REL_DROP && (!walk_busy_q || walk_last);
   assign check_start = rel_q == REL_CHECK && job_idle && gen_done_q == 7'd0 && !gen_open_q;
   assign send_start = rel_q == REL_SUM && job_idle && gen_done_q == 7'd0 && check_crc_valid_q;
   assign crc_busy_check = rel_q == REL_SUM || (rel_q == REL_CHECK && gen_done_q == 7'd0)
@@ -816,10 +823,10 @@ module hold_buffer
   assign job_of_gen = job_q == JOB_GEN || job_q == JOB_GEN_CHECK;
   assign gen_start_job = job_idle && gen_done_q != 7'd0 && (gen_head_kept || gen_check_valid_q);
   // A beat leaving the output queue in this cycle frees its place for a read granted now.
-  assign read_want = job_q != JOB_NONE && job_q != JOB_DROP
+  assign read_want = job_q != JOB_NONE
                      && (!job_to_output || 3'(out_inflight) + out_count_q - 3'(out_pop) < 3'(OUT_DEPTH));
   assign job_last_read = job_of_gen ? flag_at(128'(gw_last_q), job_addr_q[6:0]) : job_left_q == 9'd1;
-  assign job_step = read_grant || job_q == JOB_DROP;
+  assign job_step = read_grant;
   assign job_done = job_step && job_last_read;
 
   always_comb begin
@@ -839,7 +846,6 @@ module hold_buffer
     else if (gen_check_start) job_q <= JOB_GEN_CHECK;
     else if (check_start) job_q <= JOB_CHECK;
     else if (send_start) job_q <= JOB_SEND;
-    else if (drop_start) job_q <= JOB_DROP;
     else if (job_done) job_q <= JOB_NONE;
   end
 
@@ -856,7 +862,7 @@ module hold_buffer
     if (gen_start_job || gen_check_start) begin
       job_addr_q  <= {1'b0, gen_rp_q};
       job_index_q <= 9'd0;
-    end else if (check_start || send_start || drop_start) begin
+    end else if (check_start || send_start) begin
       job_word_q  <= hd_word_q[sel_q];
       job_left_q  <= hd_beats_q[sel_q];
       job_index_q <= 9'd0;
@@ -865,6 +871,32 @@ module hold_buffer
       else job_word_q <= job_link;
       job_left_q  <= job_left_q - 9'd1;
       job_index_q <= job_index_q + 9'd1;
+    end
+  end
+
+  // LINK WALK
+  // A dropped or discarded packet gives back one word a cycle beside the read jobs, so
+  // that generated replies never wait for it.
+  assign walk_last = walk_busy_q && walk_left_q == 9'd1;
+
+  always_comb begin
+    walk_link = '0;
+    for (int w = 0; w < HELD_WORDS; w++) walk_link = walk_link | (word_link_q[w] & {8{walk_word_q == 8'(w)}});
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) walk_busy_q <= 1'b0;
+    else if (drop_start) walk_busy_q <= 1'b1;
+    else if (walk_last) walk_busy_q <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (drop_start) begin
+      walk_word_q <= hd_word_q[sel_q];
+      walk_left_q <= hd_beats_q[sel_q];
+    end else if (walk_busy_q) begin
+      walk_word_q <= walk_link;
+      walk_left_q <= walk_left_q - 9'd1;
     end
   end
 
