@@ -1067,6 +1067,132 @@
     expect_counter(COUNT_UNKNOWN_TAG, unknown, "server INIT-ACK of a PENDING record amid lookups of its bank");
   endtask
 
+  // 2H. REPLIES BEHIND A DISCARDED HELD PACKET
+  // A bundled COOKIE-ECHO whose MAC fails is held while its cookie is checked and then
+  // discarded. The walk that gives its words back reads nothing, so a reply asked for
+  // at any distance behind it keeps its answer time.
+  localparam int DISCARD_PAYLOAD = 3776;   // DATA bytes, 120 beats with the COOKIE-ECHO chunk
+
+  // One case from an idle slice. The answer time is -1 when no reply comes.
+  task automatic discard_case(kscp_assoc forger, kscp_packet request, logic [16:0] reply_user,
+                              int idle_cycles, output kscp_packet reply, output int answer);
+    longint request_last;
+    string what;
+    watch_output({forger.handle, 1'b0});
+    watch_output({forger.handle, 1'b1});
+    captured[int'(reply_user)].delete();
+    capture_left[int'(reply_user)] = 1;
+    queue_packet(forger.client_cookie_echo(DISCARD_PAYLOAD));
+    if (idle_cycles > 0)
+      queue_gap(idle_cycles);
+    queue_packet(request);
+    wait_sent();
+    request_last = last_in;
+    wait_capture(reply_user, REPLY_TIMEOUT, reply);
+    answer = (reply == null) ? -1 : int'(reply.first_cycle - request_last);
+
+    // held copy gone before the next case
+    drain();
+    what = $sformatf("rule: the held copy of a COOKIE-ECHO whose cookie fails is discarded; input 120-beat bundled COOKIE-ECHO with a wrong MAC, %0d idle cycles, then a one-beat request",
+                     idle_cycles);
+    expect_no_output({forger.handle, 1'b0}, what);
+    expect_no_output({forger.handle, 1'b1}, what);
+  endtask
+
+  function automatic void note_discard_answer(string request, int bound, int idle_cycles,
+                                              int answer, inout string over);
+    string what;
+    what = {request, " behind a discarded packet"};
+    if (!answer_max.exists(what) || answer > answer_max[what])
+      answer_max[what] = answer;
+    if (verbose || answer > bound)
+      $display("discard_reply_time: %s %0d idle cycles behind the COOKIE-ECHO answered after %0d cycles, bound %0d",
+               request, idle_cycles, answer, bound);
+    if (answer > bound)
+      over = {over, $sformatf(" %0d (%0d)", idle_cycles, answer)};
+  endfunction
+
+  task automatic discard_reply_time();
+    kscp_assoc forger;
+    kscp_assoc peer;
+    kscp_assoc client;
+    kscp_packet reply;
+    logic [31:0] counts_before [16];
+    logic [31:0] sent_after;
+    string echo_text;
+    string what;
+    string over;
+    int answer;
+    int cases;
+    bit ok;
+    records_start(211);
+    echo_text = $sformatf("idle slice, a 120-beat client COOKIE-ECHO with one MAC bit flipped and %0d bytes of DATA bundled, g idle cycles",
+                          DISCARD_PAYLOAD);
+
+    // cookie of a free index, one MAC bit flipped
+    peer_handles++;
+    forger = new_assoc(16'h0100 + peer_handles);
+    peer_init(forger, key_value[0], 0, 1, ok);
+    forger.cookie[20] ^= 8'h01;
+    drain();
+
+    // SHUTDOWN-ACK whose tag misses
+    peer = new_assoc(16'h0E21);
+    what = {"rule: a failed cookie's held copy is discarded and only the cookie's cause counts; input ",
+            echo_text, ", then a server SHUTDOWN-ACK whose tag misses, g from 10 to 180"};
+    read_all_counters(counts_before);
+    cases = 0;
+    over = "";
+    for (int gap = 10; gap <= 180; gap += 5) begin
+      discard_case(forger, peer.bare(1, 8'd8, 8'h00, missing_tag(gap)), {peer.handle, 1'b0}, gap,
+                   reply, answer);
+      cases++;
+      if (reply == null) begin
+        fail($sformatf("%s; got no SHUTDOWN-COMPLETE at g = %0d, expected one", what, gap));
+        continue;
+      end
+      void'(same_packet(peer.bare(0, 8'd14, 8'h01, missing_tag(gap)), reply));
+      note_discard_answer("SHUTDOWN-ACK", ANSWER_SHUTDOWN, gap, answer, over);
+    end
+    if (over != "")
+      fault($sformatf("Answer times, SHUTDOWN-ACK to SHUTDOWN-COMPLETE within %0d cycles, and Memories, a discarded held packet gives its words back by a walk that reads nothing, so the hold buffer's port stays free",
+                      ANSWER_SHUTDOWN),
+            {echo_text, ", then a one-beat server SHUTDOWN-ACK whose tag misses, g from 10 to 180 in steps of 5"},
+            {"answer times over the bound at g (cycles):", over},
+            $sformatf("at most %0d cycles at every g", ANSWER_SHUTDOWN));
+    expect_drops(counts_before, "echo_bad_mac", cases, what);
+
+    // client INIT
+    what = {"rule: a failed cookie's held copy is discarded and only the cookie's cause counts; input ",
+            echo_text, ", then a client INIT, g from 0 to 150"};
+    read_all_counters(counts_before);
+    cases = 0;
+    over = "";
+    for (int gap = 0; gap <= 150; gap += 10) begin
+      peer_handles++;
+      client = new_assoc(16'h0100 + peer_handles);
+      discard_case(forger, client.client_init(), {client.handle, 1'b1}, gap, reply, answer);
+      cases++;
+      if (reply == null) begin
+        fail($sformatf("%s; got no INIT-ACK at g = %0d, expected one", what, gap));
+        continue;
+      end
+      void'(initack_fits(client, reply, key_value[0], 0));
+      note_discard_answer("INIT", ANSWER_INIT, gap, answer, over);
+    end
+    if (over != "")
+      fault($sformatf("Answer times, INIT to INIT-ACK within %0d cycles, and Memories, a discarded held packet gives its words back by a walk that reads nothing, so the hold buffer's port stays free",
+                      ANSWER_INIT),
+            {echo_text, ", then a one-beat client INIT, g from 0 to 150 in steps of 10"},
+            {"answer times over the bound at g (cycles):", over},
+            $sformatf("at most %0d cycles at every g", ANSWER_INIT));
+    expect_drops(counts_before, "echo_bad_mac", cases, what);
+    read_counter(COUNT_INITACK_SENT, sent_after);
+    if (sent_after - counts_before[COUNT_INITACK_SENT] != cases)
+      fail($sformatf("%s; got initack_sent +%0d, expected +%0d", what,
+                     sent_after - counts_before[COUNT_INITACK_SENT], cases));
+  endtask
+
   // NAMES
   task automatic records_tests(string name, output bit found);
     found = 1;
@@ -1086,6 +1212,7 @@
       "held_share_free_words": held_share_free_words();
       "held_share_full_words": held_share_full_words();
       "initack_behind_lookups": initack_behind_lookups();
+      "discard_reply_time": discard_reply_time();
       "records": begin
         commit_burst();
         touch_burst();
@@ -1102,6 +1229,7 @@
         held_share_free_words();
         held_share_full_words();
         initack_behind_lookups();
+        discard_reply_time();
       end
       default: found = 0;
     endcase
