@@ -15,3 +15,12 @@ set_global_routing_layer_adjustment M6 0.10
 # violation (run 23).
 set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M4 0.20
+
+# M3 AND M5 RESERVE
+# The table's second pin channel carries the read data of its stacked macros down and
+# their addresses up, between macros that leave only M5 and M7 above them. After the
+# hold buffer's repair (run 25) global routing left 12 vertical edges there one or two
+# tracks over the platform's 25% reserve on revision B, with free tracks left, through
+# ten clean-up sessions. The same 20% as on M2 and M4 ended the channel at none.
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M5 0.20
