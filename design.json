@@ -80,12 +80,12 @@
   "plusargs": [
    "+test=workload",
    "+test=initflood +mixed_floods",
-   "+test=handshake",
-   "+test=losses",
+   "+test=handshake +more=ports",
+   "+test=losses +more=records_tables",
    "+test=collide",
-   "+test=attack",
+   "+test=attack +more=sweep_race",
    "+test=backpressure",
-   "+test=regs +repairs",
+   "+test=regs +more=records_held",
    "+test=resets",
    "+test=sweep",
    "+test=resetepoch",

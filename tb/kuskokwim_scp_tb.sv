@@ -3022,20 +3022,40 @@ module kuskokwim_scp_tb;
   `include "tests_ports.svh"
 
   initial begin : records_process
-    @(extra_start);
-    records_tests(extra_records, records_found);
-    records_done = 1;
+    forever begin
+      @(extra_start);
+      records_tests(extra_records, records_found);
+      records_done = 1;
+    end
   end
 
   initial begin : ports_process
-    @(extra_start);
-    wait (records_done);
-    if (!records_found || extra_both)
-      ports_tests(extra_ports, ports_found);
-    ports_done = 1;
+    forever begin
+      @(extra_start);
+      wait (records_done);
+      if (!records_found || extra_both)
+        ports_tests(extra_ports, ports_found);
+      ports_done = 1;
+    end
   end
 
+  // A name of either file, or with both set a records name and then a ports name
+  task automatic run_extra(string records_name, string ports_name, bit both);
+    records_found = 0;
+    records_done = 0;
+    ports_found = 0;
+    ports_done = 0;
+    extra_records = records_name;
+    extra_ports = ports_name;
+    extra_both = both;
+    -> extra_start;
+    wait (ports_done);
+    @(posedge clk);
+  endtask
+
   initial begin : main
+    string more_name;
+    bit    named_extra;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     latency_on = 1;
@@ -3062,24 +3082,28 @@ module kuskokwim_scp_tb;
       "mixedflood400":   test_mixedflood(400);
       "mixedfloodreset": test_mixedflood(BACKLOG_RESET, 0);
       default: begin
-        extra_records = test_name;
-        extra_ports = test_name;
-        -> extra_start;
-        wait (ports_done);
+        named_extra = 1;
+        run_extra(test_name, test_name, 0);
         if (!records_found && !ports_found)
           fail({"unknown test ", test_name});
       end
     endcase
     check_leftovers();
 
-    // +repairs runs both groups of directed tests after the named test, so that the
-    // sign-off command's twelve runs include them
-    if ($test$plusargs("repairs") && !ports_done) begin
-      extra_records = "records";
-      extra_ports = "ports";
-      extra_both = 1;
-      -> extra_start;
-      wait (ports_done);
+    // +repairs runs both groups of directed tests after the named test, and +more=NAME
+    // one test or group of either file. The sign-off command allows twelve runs and
+    // its gate-level runs stop at 20 minutes, so its runs share the groups with +more.
+    if ($test$plusargs("repairs") && !named_extra) begin
+      run_extra("records", "ports", 1);
+      check_leftovers();
+    end
+    if ($value$plusargs("more=%s", more_name)) begin
+      capture_left.delete();
+      captured.delete();
+      reset_both();
+      run_extra(more_name, more_name, 0);
+      if (!records_found && !ports_found)
+        fail({"unknown test ", more_name});
       check_leftovers();
     end
     finish_run();

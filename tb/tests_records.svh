@@ -1194,7 +1194,16 @@
   endtask
 
   // NAMES
-  task automatic records_tests(string name, output bit found);
+  // Each test is called from one place only, since the simulator copies a task into
+  // every call site.
+  string records_tables_names[] = '{"commit_burst", "touch_burst", "initack_burst"};
+  string records_held_names[] = '{"echo_behind_lookups", "echo_shadow", "held_query",
+                                   "held_sack", "held_order", "early_verdict", "taken_hint",
+                                   "initack_pair_line_rate", "held_share_free_words",
+                                   "held_share_full_words", "initack_behind_lookups",
+                                   "discard_reply_time"};
+
+  task automatic run_records_test(string name, output bit found);
     found = 1;
     case (name)
       "commit_burst":  commit_burst();
@@ -1213,24 +1222,23 @@
       "held_share_full_words": held_share_full_words();
       "initack_behind_lookups": initack_behind_lookups();
       "discard_reply_time": discard_reply_time();
-      "records": begin
-        commit_burst();
-        touch_burst();
-        initack_burst();
-        sweep_race();
-        echo_behind_lookups();
-        echo_shadow();
-        held_query();
-        held_sack();
-        held_order();
-        early_verdict();
-        taken_hint();
-        initack_pair_line_rate();
-        held_share_free_words();
-        held_share_full_words();
-        initack_behind_lookups();
-        discard_reply_time();
-      end
       default: found = 0;
     endcase
+  endtask
+
+  // The records group runs the table tests, sweep_race and the held-packet tests
+  task automatic records_tests(string name, output bit found);
+    string names[$];
+    bit    known;
+    case (name)
+      "records_tables": names = records_tables_names;
+      "records_held":   names = records_held_names;
+      "records":        names = {records_tables_names, "sweep_race", records_held_names};
+      default:          names = '{name};
+    endcase
+    found = 1;
+    foreach (names[i]) begin
+      run_records_test(names[i], known);
+      found &= known;
+    end
   endtask
