@@ -14,8 +14,8 @@ each revision's final DEF, its scan chain list, its hand-off views and
 ``runs/signoff.csv``, and are written again whenever the layouts change. Each names
 the run whose layouts it was made from.
 
-The tables below were made from run 24's layouts (``make integration-tables
-LAYOUT_RUN=24`` on its build, after ``make handoff`` for each revision, whose views read
+The tables below were made from run 25's layouts (``make integration-tables
+LAYOUT_RUN=25`` on its build, after ``make handoff`` for each revision, whose views read
 back 23 of 23 on each), which no release holds yet. Release 1.2 hands over run 18's
 layouts, and releases 1.1 and 1.0 those of runs 16 and 12; their tables are those of
 their commits (b9d3132, de27a50 and 8741e88).
@@ -132,9 +132,9 @@ neighbour meets its budget when its own registers are clocked at that mean arriv
 The hand-off constraints (``kuskokwim_scp_REVISION.MODE.CORNER.sdc``) carry the same
 budgets as plain numbers that count from the clock's edge at the block's pin, with
 an ideal edge there. The mean arrival is added to every input delay and taken off
-every output delay. On revision A of run 24 at SS, for example, the mean arrival of
-``clk`` is 302.0 ps, so ingress reads ``set_input_delay -clock clk -max 702.0`` for its
-budget of 400 ps, and egress ``set_output_delay -clock clk -max 198.0`` for 500 ps.
+every output delay. On revision A of run 25 at SS, for example, the mean arrival of
+``clk`` is 329.1 ps, so ingress reads ``set_input_delay -clock clk -max 729.1`` for its
+budget of 400 ps, and egress ``set_output_delay -clock clk -max 170.9`` for 500 ps.
 The arrival differs by corner, so there is one file for each mode and corner, and
 each states its arrivals in its first lines:
 
@@ -199,10 +199,10 @@ case analysis, so sign-off does not time it. The flow gives it that budget after
 tree synthesis, repairs its hold there, and checks it again on the routed layout with
 its extracted wires, stopping on a missed setup or hold check with the shift mode's
 clocks. The tree's insertion delay from the pin and the slack below are those of the
-routed layouts of run 24 (the earliest arrival at FF, the latest at SS, and the worst
+routed layouts of run 25 (the earliest arrival at FF, the latest at SS, and the worst
 slack over both clocks and corners).
 
-.. list-table:: ``scan_en`` on the routed layouts of run 24 (ps)
+.. list-table:: ``scan_en`` on the routed layouts of run 25 (ps)
    :header-rows: 1
 
    * - revision
@@ -211,15 +211,15 @@ slack over both clocks and corners).
      - setup slack
      - hold slack
    * - A
-     - 27,532
-     - 63 to 1,324
-     - 3,701
-     - 26
+     - 27,982
+     - 65 to 1,268
+     - 3,953
+     - 27
    * - B
-     - 27,881
-     - 58 to 1,365
-     - 3,915
-     - 22
+     - 27,980
+     - 69 to 1,312
+     - 3,998
+     - 30
 
 These are not the figures of a released layout.
 
@@ -242,7 +242,7 @@ Layouts after release 1.2
 
 The sources after release 1.2 carry the BACKLOG_THRESHOLD bound and the repairs of
 faults found in simulation (the interface document describes the behaviour), and
-run 24 laid both revisions out anew from them. No release holds these layouts yet.
+run 25 laid both revisions out anew from them. No release holds these layouts yet.
 For the chip they differ from 1.2 as follows:
 
 - The outline and every pin's shape and place are 1.2's on both revisions.
@@ -349,7 +349,7 @@ Software rules
 - On releases up to 1.2, keep BACKLOG_THRESHOLD at 400 or below (384 after reset).
   Above 400 a flood of INITs mixed with forwarded traffic can fill the egress buffer to
   the point where ingress is held back, below one beat per cycle. In the layouts of
-  runs 23 and 24 a higher value acts as 400.
+  runs 23 to 25 a higher value acts as 400.
 
 Differences between A and B
 ---------------------------
@@ -357,13 +357,13 @@ Differences between A and B
 - Outline: B's die is lower by a strip taken from the logic band (8.64 um since run 11),
   and its macro row sits that much lower. Width, origin, the south edge and every
   pin are the same.
-- Utilization: 60.8% at the start and 68.7% after routing in A, 65.7% and 74.2% in
-  B (run 24), spare cells included.
+- Utilization: 60.6% at the start and 68.7% after routing in A, 65.5% and 74.3% in
+  B (run 25), spare cells included.
 - Bumps: the grid is centred on each core, with five rows over A and four over B (see
   the generated supply table).
 - Timing: the netlists differ in their buffers and clock trees, so the Liberty views,
   the clock arrivals and the hand-off constraints differ. Both met every corner in
-  the sign-off of run 24, A with 46.1 ps of setup slack at SS and B with 42.3 ps.
+  the sign-off of run 25, A with 44.9 ps of setup slack at SS and B with 40.6 ps.
 - Spare cells: 55 groups in A and 54 in B, on the same grid but for the groups that
   the macro row's lower edge moves.
 - The scan chains have the same lengths but a different order of registers.

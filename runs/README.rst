@@ -54,6 +54,10 @@ run   what                        reached      WNS     TNS    hold   overflow  D
 23    repairs, sign-off of B      GDS          +34.3   0      +14.6  0         0      18,853
 24    held share, sign-off of A   GDS          +46.1   0      +13.5  0         0      20,044
 24    held share, sign-off of B   GDS          +42.3   0      +13.9  0         0      20,023
+25    drop walk, first layout     routing      -       -      -      1, 17     -      -
+25    global route trials on 25   routing      -       -      -      0, 1      -      -
+25    drop walk, sign-off of A    GDS          +44.9   0      +13.3  0         0      20,035
+25    drop walk, sign-off of B    GDS          +40.6   0      +14.1  4         0      20,062
 ====  ==========================  ===========  ======  =====  =====  ========  =====  ======
 
 Run 14's rows marked v1.0 are commit 8741e88, tagged ``v1.0``; run 17's rows are commit
@@ -67,7 +71,12 @@ ran ``make signoff`` whole again with those proofs among the own checks. Run 23'
 bound, signed off with ``--record``. Run 24's rows (commit e013208) add the held share
 by words, the echo queue's hold at 4 and the checked sign key, SIGNOFF PASS with
 ``--record`` on both, but not signed off: the starting utilization of both stands in
-``signoff/pending``.
+``signoff/pending``. Run 25's first layout (commit c5b945a) stopped in global routing
+on both revisions; its sign-off rows are commit 5b8bdaa's layouts, whose global
+routing reserves 20% of M3 and M5 and pads the cells at edges left over capacity,
+with the sign-off command run from commit a783d81 (its bench shares the directed
+tests over its runs). Run 25's trial row gives B's first route with those two
+changes and A's after the reserve alone.
 
 \* estimates of the synthesis tool before layout, ideal clocks; in run 08, the whole
 sign-off of the first gated B (before the reset epoch, its RTL check failed on a layout

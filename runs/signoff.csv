@@ -3,19 +3,19 @@ kuskokwim_scp_a,bench_beats_per_kcycle,1000
 kuskokwim_scp_a,bench_cycles,48754
 kuskokwim_scp_a,bench_cycles_per_initack,12
 kuskokwim_scp_a,bench_latency_cycles,12
-kuskokwim_scp_a,cell_area_um2,20043.7
+kuskokwim_scp_a,cell_area_um2,20035.2
 kuskokwim_scp_a,core_area_um2,42914.9
 kuskokwim_scp_a,die_area_um2,44761.8
 kuskokwim_scp_a,excepted_endpoints,1998
 kuskokwim_scp_a,exceptions,16
-kuskokwim_scp_a,hold_slack_ns,0.013452
+kuskokwim_scp_a,hold_slack_ns,0.013289
 kuskokwim_scp_a,max_delays_ns,1
 kuskokwim_scp_a,period_ns,1
-kuskokwim_scp_a,power_mw,138.68
-kuskokwim_scp_a,setup_slack_ns,0.046071
-kuskokwim_scp_a,synth_cells,98332
-kuskokwim_scp_a,timed_endpoints,110632
-kuskokwim_scp_a,wire_length_um,993544
+kuskokwim_scp_a,power_mw,137.799
+kuskokwim_scp_a,setup_slack_ns,0.044858
+kuskokwim_scp_a,synth_cells,96823
+kuskokwim_scp_a,timed_endpoints,110866
+kuskokwim_scp_a,wire_length_um,984773
 kuskokwim_scp_a-threshold,bench_beats_per_kcycle,1000
 kuskokwim_scp_a-threshold,bench_cycles,48654
 kuskokwim_scp_a-threshold,bench_cycles_per_initack,12
@@ -37,19 +37,19 @@ kuskokwim_scp_b,bench_beats_per_kcycle,1000
 kuskokwim_scp_b,bench_cycles,48754
 kuskokwim_scp_b,bench_cycles_per_initack,12
 kuskokwim_scp_b,bench_latency_cycles,12
-kuskokwim_scp_b,cell_area_um2,20023.1
+kuskokwim_scp_b,cell_area_um2,20062.4
 kuskokwim_scp_b,core_area_um2,40714.1
 kuskokwim_scp_b,die_area_um2,42523.7
 kuskokwim_scp_b,excepted_endpoints,1998
 kuskokwim_scp_b,exceptions,16
-kuskokwim_scp_b,hold_slack_ns,0.013936
+kuskokwim_scp_b,hold_slack_ns,0.014055
 kuskokwim_scp_b,max_delays_ns,1
 kuskokwim_scp_b,period_ns,1
-kuskokwim_scp_b,power_mw,138.88
-kuskokwim_scp_b,setup_slack_ns,0.042312
-kuskokwim_scp_b,synth_cells,98332
-kuskokwim_scp_b,timed_endpoints,110628
-kuskokwim_scp_b,wire_length_um,982773
+kuskokwim_scp_b,power_mw,137.843
+kuskokwim_scp_b,setup_slack_ns,0.040558
+kuskokwim_scp_b,synth_cells,96823
+kuskokwim_scp_b,timed_endpoints,110862
+kuskokwim_scp_b,wire_length_um,981382
 kuskokwim_scp_b-threshold,bench_beats_per_kcycle,1000
 kuskokwim_scp_b-threshold,bench_cycles,48654
 kuskokwim_scp_b-threshold,bench_cycles_per_initack,12
