@@ -246,6 +246,10 @@ hand-off views read back 23 of 23 on each revision, and the integration notes'
 tables were written again from this run's layouts (``make integration-tables
 LAYOUT_RUN=25``).
 
+``.ci/run`` with an empty HOME on a clean checkout of commit 346adf4 passed in 554 s
+(07:08 to 07:17 UTC). A first try at 06:54 stopped when the machine's disk filled
+with earlier builds, which were then removed.
+
 Not done or open
 ----------------
 
@@ -258,7 +262,6 @@ Not done or open
 - ``scan_en`` is timed by the flow only, not by the sign-off command (README, Known
   gaps).
 - Mutants 6, 13, 19, 20, 96 and 103 survive as in run 24.
-- ``.ci/run`` was not run on this machine for these commits; CI runs on landing.
 - The table's unit bench (``make units``) stops on the commit unit's echo queue
   assertion, as in run 24. The Murphi pipeline model was not brought up to date, and
   ``make model`` was not run.
